@@ -63,3 +63,9 @@ reason = "read data are held while the core's acknowledge is high, and the cfg s
 scheme = "qualified"
 from = ["command_address[*]_reg", "command_data[*]_reg", "command_write_reg", "regs.g_type[0].enable_register.d_reg"]
 reason = "the register command is held while the request is high, and the core acts on it only after the synchronized request; one data bit takes the name of the register input it feeds"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dge_reg_port"
+text = ["end else if (!ack_synced) begin"]
+reason = "GUARD waits in its last cycle only while ack_synced is still high. req_core is low from the edge that enters GUARD, ack_core follows req_core within three clk_core cycles (2.8 ns), and ack_synced follows within two cfg_clk cycles, so ack_synced is low before the fourth GUARD cycle ends. Only a clk_core period above about 3.3 ns could keep it high, and the specification's clock is 0.941 ns. Both arms of the line are left out, because an exclusion matches whole source lines."
