@@ -1,9 +1,11 @@
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/dge/place/dge.odb"}]
 set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/dge/place/scan_chains.txt"}]
 set failures 0
+set items 0
 
 proc verdict {check ok message} {
-  global failures
+  global failures items
+  incr items
   if {$ok} {
     puts "ok    $check: $message"
   } else {
@@ -41,7 +43,7 @@ proc polygon_area {corners} {
   return [expr {abs($sum) / 2}]
 }
 
-# Follows a net back through buffers to the port or cell pin that drives it.
+# Follows a net back through buffers and hold delay cells to the port or cell pin that drives it.
 proc source_of {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -59,7 +61,7 @@ proc source_of {net} {
       return "undriven [plain [$net getName]]"
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return "pin [plain [$inst getName]]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
@@ -69,6 +71,7 @@ proc source_of {net} {
 
 if {![file exists $database]} {
   puts "FAIL  database: $database does not exist"
+  puts "check_floorplan: FAIL, 1 of 1 items on $database"
   exit 1
 }
 read_db $database
@@ -106,7 +109,9 @@ foreach point $die {
 }
 
 # UTILIZATION
-# Standard cells, taps included, over the core less the macros
+# Standard cells, taps included, over the core less the macros. Fill and decap cells
+# (class CORE SPACER) and end caps are left out, so a routed database reads the same as
+# a placed one.
 set target_utilization 0.50
 set utilization_low 0.47
 set utilization_high 0.60
@@ -115,21 +120,39 @@ set macro_area 0.0
 set cell_area 0.0
 set macros {}
 set cells {}
+set logic_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set type [$master getType]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master getType] eq "BLOCK"} {
+  if {$type eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[string match CORE* [$master getType]]} {
+  } elseif {$type eq "CORE_SPACER" || [string match ENDCAP* $type]} {
+    continue
+  } elseif {[string match CORE* $type]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {$type ne "CORE_WELLTAP"} {
+      incr logic_count
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+      }
+    }
   }
 }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
   "[format %.1f [expr {100 * $utilization}]]% of [format %.0f [expr {$core_area - $macro_area}]] um2\
  (target [expr {100 * $target_utilization}]%, accepted [expr {100 * $utilization_low}] to [expr {100 * $utilization_high}]% after placement)"
+
+# VT MIX
+# SLVT instances over all standard cells other than taps, end caps and fill
+set slvt_limit 0.25
+set slvt_share [expr {$logic_count ? double($slvt_count) / $logic_count : 1.0}]
+verdict slvt_share [expr {$logic_count > 0 && $slvt_share <= $slvt_limit}] \
+  "[format %.1f [expr {100 * $slvt_share}]]% SLVT, $slvt_count of $logic_count cells (limit [expr {100 * $slvt_limit}]%)"
 
 # MACROS
 # One row on the south core edge: the filter banks (4 or 8) west, the four type buffers east,
@@ -378,8 +401,8 @@ if {![file exists $chain_file]} {
 }
 
 if {$failures} {
-  puts "check_floorplan: $failures checks failed on $database"
+  puts "check_floorplan: FAIL, $failures of $items items on $database"
   exit 1
 }
-puts "check_floorplan: all checks passed on $database"
+puts "check_floorplan: PASS, $items items on $database"
 exit 0

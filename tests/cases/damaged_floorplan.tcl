@@ -29,4 +29,26 @@ $encoder addPoint 10000 80000
 $encoder addPoint 30000 80000
 $encoder end
 puts "routed [$net getName] on M8"
+# swap standard cells to their SLVT twins until 30% of them are SLVT
+set db [ord::get_db]
+set logic {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}} {
+    lappend logic $inst
+  }
+}
+set slvt [llength [lsearch -all [lmap inst $logic {[$inst getMaster] getName}] *_SL]]
+set swapped 0
+foreach inst $logic {
+  if {$slvt >= 0.30 * [llength $logic]} break
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} continue
+  set master [$db findMaster $twin]
+  if {$master ne "NULL" && [$inst swapMaster $master]} {
+    incr slvt
+    incr swapped
+  }
+}
+puts "swapped $swapped cells to SLVT"
 write_db $::env(BAD)
