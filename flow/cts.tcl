@@ -1,4 +1,4 @@
-set stage_database $::env(BUILD)/place/dge.odb
+set stage_database $::env(BUILD)/tree/dge.odb
 source [file dirname [info script]]/setup.tcl
 file mkdir $::env(BUILD)/cts
 
@@ -6,59 +6,58 @@ file mkdir $::env(BUILD)/cts
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-
-# The platform estimates clock wire at about 51 ohm/um, while the tree is routed on M5
-# at about 19, so the tree builder is given M5 to avoid oversized trunks.
 set_wire_rc -clock -layer M5
+
+# PROPAGATED CLOCKS
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# TREE BUFFER COUNT
-# Counts the buffers and inverters below a clock port, through the clock gates.
-proc count_tree_buffers {port} {
-  set count 0
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set instance [$iterm getInst]
-      set master [[$instance getMaster] getName]
-      if {![regexp {^(BUF|INV|ICG)} $master]} continue
-      if {![string match ICG* $master]} {
-        incr count
-      }
-      foreach output [$instance getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+# TREE FIGURES
+# Clock arrival at every register and macro clock pin, latest at SS and earliest at FF.
+proc report_tree {label} {
+  set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+  foreach clock {clk_core dma_clk cfg_clk} {
+    set macro_pins {}
+    foreach inst $macros {
+      foreach pin [get_pins -of_objects $inst -filter "name == rclk || name == wclk"] {
+        set dma_side [expr {[string match *type_buffer* [get_full_name $pin]] && [get_name $pin] eq "rclk"}]
+        if {($clock eq "dma_clk") == $dma_side && $clock ne "cfg_clk"} {
+          lappend macro_pins $pin
         }
       }
     }
+    set register_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+        lappend register_pins $pin
+      }
+    }
+    foreach {kind pins} [list registers $register_pins macros $macro_pins] {
+      if {[llength $pins] == 0} continue
+      set late {}
+      set early {}
+      foreach pin $pins {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+      }
+      set late [lsort -real $late]
+      set early [lsort -real $early]
+      set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+      utl::report [format "%s %s %s: %d pins, SS late min %.1f mean %.1f max %.1f skew %.1f ps, FF early min %.1f max %.1f ps" \
+        $label $clock $kind [llength $late] [lindex $late 0] $mean [lindex $late end] \
+        [expr {[lindex $late end] - [lindex $late 0]}] [lindex $early 0] [lindex $early end]]
+    }
   }
-  return $count
 }
 
-set clocks {clk_core dma_clk cfg_clk}
-foreach clock $clocks {
-  set buffers_before($clock) [count_tree_buffers $clock]
-}
-set instances_before [llength [[ord::get_db_block] getInsts]]
-
-# CLOCK TREE
-# The bank and type buffer macros are clocked through their own ICG cells, whose clock
-# pins are ordinary sinks of the register tree, so no macro pin reaches the tree builder
-# as a macro sink and none is disconnected. Non-default rules are left off because timing
-# repair after the tree can stop with ODB-0445 when they are applied.
-clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -balance_levels \
-  -apply_ndr none \
-  -repair_clock_nets
-
-set instances_tree [llength [[ord::get_db_block] getInsts]]
-foreach clock $clocks {
-  set buffers_after($clock) [count_tree_buffers $clock]
+# BALANCING
+# Registers are aimed at the 90th percentile of their clock's arrivals, and macro clock gates
+# 40 ps ahead of that, which the macros' 50 ps hold and read path want. The 99th percentile
+# gave less skew but more hold buffers, since the latency rose with it.
+source [file dirname [info script]]/clock_balance.tcl
+foreach clock {clk_core dma_clk cfg_clk} {
+  clock_balance $clock 0.9 40 8 BUFx4f_ASAP7_75t_L 16
 }
 
 # LEGALIZATION
@@ -66,31 +65,47 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# PROPAGATED CLOCKS
-# The port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
+# CLOCK CELLS FIXED
+# Legalizing thousands of hold buffers moved tree buffers and put 20 ps of skew back, so
+# every driver of a clock net stays where it is from here on.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
+
+# The port budgets count from the mean register arrival, so the constraints are read again.
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+report_tree balanced
+report_clocks ss max
+report_clocks ff min
+write_db $::env(BUILD)/cts/balanced.odb
 
 # TIMING REPAIR
 # Setup and hold are repaired over every corner. The hold margin covers the few ps that
 # flat timing loses against the block alone.
+# The hold buffers (HB*xp67) are freed for hold repair only. With BUFx2 alone, 8,700 endpoints
+# took 10,377 buffers and stopped at the buffer limit.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 3
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 3
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
+report_tree repaired
 report_clocks ss max
 report_clocks ff min
-foreach clock $clocks {
-  utl::report "$clock tree buffers added [expr {$buffers_after($clock) - $buffers_before($clock)}]"
-}
-set instances_after [llength [[ord::get_db_block] getInsts]]
-utl::report "Tree cells added [expr {$instances_tree - $instances_before}]"
-utl::report "Repair cells added [expr {$instances_after - $instances_tree}]"
 report_checks -path_delay max -corner ss -group_path_count 3 -format end
 report_checks -path_delay min -corner ff -group_path_count 3 -format end
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1
