@@ -26,7 +26,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 3
+
+# SCAN INPUT HOLD
+# Functional mode leaves the scan inputs without a hold check, which shift mode has, so they
+# get shift mode's minimum budget (0 at the chain clock's mean arrival) for one more repair.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival dma_clk] -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_in[9]}]
+repair_timing -hold -hold_margin 3
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
