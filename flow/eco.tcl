@@ -71,7 +71,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, $touched nets to reroute"
-global_route -end_incremental
+
+# The incremental global route reads the detailed wires as full tracks and reports
+# congestion (GRT-0116) where the full route had none, so the detailed router is left to
+# resolve it.
+global_route -end_incremental -allow_congestion
 
 # FILLER CELLS
 filler_placement [concat {*}[lmap vt {L R SL} {

@@ -3,12 +3,17 @@ set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "build/dge/place/d
 read_db $database
 file delete -force $image
 
-# PLACEMENT VIEW
-# Wiring is hidden, since the supply mesh would cover the cells.
+# PLACEMENT OR ROUTING VIEW
+# The placement view hides wiring, since the supply mesh would cover the cells. The routing
+# view hides the supply nets and the filler cells instead.
 set height [expr {double([[[ord::get_db_block] getBBox] getDY]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-save_image -resolution [expr {$height / 900}] \
-  -display_option {Nets/* false} \
-  $image
+if {[info exists ::env(VIEW)] && $::env(VIEW) eq "routing"} {
+  save_image -resolution [expr {$height / 900}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} $image
+} else {
+  save_image -resolution [expr {$height / 900}] -display_option {Nets/* false} $image
+}
 
 if {![file exists $image]} {
   utl::error FLW 20 "No image was written to $image"
