@@ -121,6 +121,8 @@ $(BUILD)/route/dge.odb: $(ROUTE_STAMP) $(BUILD)/grt/dge.odb
 	grep -E "Total wire length|Total number of violations" $(BUILD)/route/route.log | tail -n 2
 
 # TIMING ECO ON THE ROUTED DATABASE
+# Not in the sign-off chain yet: its detailed route reported 861,117 violations after the
+# incremental global route (run record first-pass).
 eco: $(BUILD)/eco/dge.odb
 
 $(BUILD)/eco/dge.odb: $(ECO_STAMP) $(BUILD)/route/dge.odb
@@ -134,7 +136,7 @@ $(BUILD)/eco/dge.odb: $(ECO_STAMP) $(BUILD)/route/dge.odb
 # FINAL DATABASE AND GDS
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(FINISH_STAMP) $(BUILD)/eco/dge.odb
+$(BUILD)/final.gds: $(FINISH_STAMP) $(BUILD)/route/dge.odb
 	$(TIME) -o $(BUILD)/finish_time.txt -f "finish: %e s" \
 		$(STAGE_ENV) $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/finish.log; exit 1; }

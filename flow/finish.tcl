@@ -1,4 +1,4 @@
-set stage_database $::env(BUILD)/eco/dge.odb
+set stage_database $::env(BUILD)/route/dge.odb
 source [file dirname [info script]]/setup.tcl
 
 # SUPPLY
