@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at placement with ideal clocks unless the
-stage says otherwise. Overflow and DRC count are empty until the flow routes.
+One row per run that decided something. Timing is OpenROAD's at the stage reached, with ideal
+clocks before the tree, unless the row names sign-off. Overflow and DRC count are empty until
+the flow routes. own-check-faults.rst records the project's own checks on damaged inputs.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +53,21 @@ stage says otherwise. Overflow and DRC count are empty until the flow routes.
      - none
      - not written
      - cts-trial.rst
+   * - cts-balance
+     - clock tree, balancing and repair
+     - +0.2 ps (placement parasitics)
+     - 0
+     - +3.0 ps after 6,442 hold buffers
+     - not routed
+     - none
+     - 58% utilization (OpenROAD)
+     - cts-balance.rst
+   * - first-pass
+     - GDS and complete sign-off run (SIGNOFF FAIL)
+     - -14.5 ps (sign-off, func)
+     - -137.6 ps
+     - -3.1 ps func, -77.4 ps shift
+     - 0 at global route (29.9% of tracks)
+     - 0
+     - 203.04 x 101.52 um die, 58.5% utilization
+     - first-pass.rst
