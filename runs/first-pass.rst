@@ -192,10 +192,23 @@ Own checks on the final database
 The utilization miss comes from the clock balancing and hold buffers (about 9,600 cells), and is
 listed as open. The check is left as it is.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` also ran in a fresh clone with an empty build folder, from commit
+d2c5170. The clone took e9e92c5's changes to the ECO and finish stages while it ran, and make was
+restarted once during detailed routing so that the final database came from the route stage.
+Every stage that it ran had the same inputs as this record's. Its sign-off run ended in SIGNOFF
+FAIL on slack, clocks, electrical and record (that clone had no runs/signoff.csv yet), and 97 of
+its 98 figures equal the ones above; only the bench's simulation time differs (6.9 s against
+6.5 s). Its final netlist is byte for byte the same, and its GDS differs only in the date fields of
+the library and structure headers (984 bytes). The own checks that followed gave the same
+results as here (check_floorplan FAIL on utilization only, clock_report PASS, XCHECK PASS,
+SCAN PASS), so the target exited with an error, as it must while a check fails.
+
 What was not run
 ----------------
 
 - No ECO on the routed database completed, so the timing and slew misses above are unrepaired.
-- The run from a clean checkout is described in the README.
 - The macros' timing and power rest on a typical-only view, so every figure that touches them is
   an estimate.

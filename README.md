@@ -21,8 +21,10 @@ checks (`scripts/`, `tests/`) and the run records (`runs/`).
 The block is not signed off. The flow runs from RTL to a routed database and GDS. Its complete
 sign-off run (run record first-pass) ended in SIGNOFF FAIL on three checks, slack, clocks and
 electrical, and passed the 25 others that had something to judge. Those misses now stand in
-`signoff/pending`. The figures below come from that run, on the flow of commit e9e92c5 and the
-RTL of commit a446cdd, which later commits did not change.
+`signoff/pending`. `make signoff` from a clean checkout gave the same figures and failing
+checks, and failed record too, since that checkout had no runs/signoff.csv yet. The figures
+below come from the first run, on the flow of commit e9e92c5 and the RTL of commit a446cdd,
+which later commits did not change.
 
 ### RTL freeze
 
@@ -61,8 +63,9 @@ that four banks come nearest the planned instance count (run record trial-synthe
 
 The project needs the installed sign-off command `signoff` (version 1.6), which judges every
 result, and Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs the Debian package
-`rumur`. Only a SIGNOFF PASS from `signoff run signoff/dge.toml` counts as signed off.
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make finish` streams the GDS with the
+flow's `util/def2stream.py` in KLayout and needs `$PYTHON_EXE`, a Python with the klayout
+module. `make model` also needs the Debian package `rumur`. Only a SIGNOFF PASS from `signoff run signoff/dge.toml` counts as signed off.
 
 ## Use
 
