@@ -85,8 +85,12 @@ global_route -end_incremental -allow_congestion
 
 # REROUTE
 # The detailed router, given a routed block, routes every net again on top of the old wires
-# and stopped at 861,117 violations (run record first-pass). So every signal wire is removed
-# and the block is routed again on the guides. With nothing changed, the routed block stands.
+# and stopped at 861,117 violations (run record first-pass); with only the touched nets' wires
+# removed it reached 914,930 violations at 30% of its first pass (run record release). So every
+# signal wire is removed, and the block is routed again on the guides of the incremental global
+# route, which changed only for the touched nets. Guides made anew by a full global route moved
+# the repaired paths by up to 32 ps (run record closure). With nothing changed, the routed block
+# stands.
 set edited [expr {$added + $changed + $removed > 0}]
 if {$edited} {
   set cleared 0
@@ -110,9 +114,8 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The guides are remade on the filled placement, as in the routing stage.
+# On the guides kept from the incremental global route; filler cells have no signal pins.
 if {$edited} {
-  global_route -congestion_report_file $::env(BUILD)/eco/congestion.rpt
   detailed_route \
     -output_drc $::env(BUILD)/eco/drc.rpt \
     -output_maze $::env(BUILD)/eco/maze.log \
