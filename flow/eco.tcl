@@ -81,7 +81,12 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 utl::report "ECO: $added instances added, $changed resized or moved, $removed removed"
-global_route -end_incremental -allow_congestion
+# The incremental global route can stop with GRT-0228 (an edge usage of 65535, seen at the
+# global-route stage in run release); the block is then routed globally anew, on new guides.
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+  utl::report "ECO: incremental global route failed ($message); full global route instead"
+  global_route -allow_congestion
+}
 
 # REROUTE
 # The detailed router, given a routed block, routes every net again on top of the old wires

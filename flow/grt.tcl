@@ -19,12 +19,11 @@ report_clocks ff min
 
 # TIMING REPAIR
 # Global-route parasitics replace the placement estimate, so slew, setup and hold are repaired
-# again, hold in both modes, and the changed nets rerouted incrementally. The routed
+# again, hold in both modes. The routed
 # extraction read up to 372 ps of slew on nets that the estimate kept under the 320 ps limit,
 # such as one buffer driving 74 loads, so the repair keeps a fifth of the limit in reserve and
 # splits nets above 24 loads. A second pass mends the slew of the nets that the first split
 # with a small buffer (359 ps behind a BUFx2 driving 24 loads).
-global_route -start_incremental
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_design -slew_margin 20 -cap_margin 10
@@ -37,7 +36,10 @@ read_sdc $::env(SDC)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD)/grt/congestion_repaired.rpt
+# The repaired placement is routed globally anew. Routed incrementally, the repair's nets
+# stopped the global router with GRT-0228 (an edge usage of 65535, a count run below zero) in
+# run release; the route stage makes its own guides on the filled placement in any case.
+global_route -congestion_report_file $::env(BUILD)/grt/congestion_repaired.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
