@@ -125,3 +125,22 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (router)
      - 177.12 x 101.52 um die
      - closure.rst
+   * - eco-wires (base)
+     - ECO of closure-eco2 on closure's routed database, keeping the untouched nets' wires
+     - +12.3 ps repaired, not routed
+     - 0 repaired
+     - +8.0 ps repaired
+     - none
+     - 914,930 at 30% of the router's first pass; stopped
+     - as closure-eco2
+     - release.rst
+   * - eco-guides (base)
+     - the same ECO, every wire removed, the incremental global route's guides kept; GDS,
+       sign-off of slack and electrical
+     - +7.5 ps (sign-off, func)
+     - 0
+     - +4.6 ps func and shift (sign-off)
+     - none
+     - 0 (router)
+     - 61,523 instances with taps and macros
+     - release.rst

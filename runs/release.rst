@@ -1,0 +1,150 @@
+Release run
+===========
+
+Run ``release``: ``make signoff THREADS=6 RECORD=--record`` in a clean clone of the repository
+with an empty build folder, which builds both revisions from the RTL of commit a446cdd, signs
+each off, runs the own checks and compares the pins. It started on commit b4e9188. The base's
+global-route stage stopped (see below), and make was started again on commit 2024751 in the
+same folder; the stages up to cts were kept by their stamps, since their inputs are the same in
+both commits, and every later stage ran on 2024751. The trimmed revision's global-route stage
+was stopped with it and ran again from its start.
+
+Flow changes in this run
+------------------------
+
+- Commit 875c7db: the ECO routes the block again on the guides of its incremental global
+  route, instead of making new guides with a full global route (see ECO reroute below).
+- Commit 2024751: the global-route stage ends with a full global route after its repair,
+  instead of ``global_route -end_incremental``, which stopped the base with::
+
+      [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (335, 80) usage=65535 limit=3300
+      Error: grt.tcl, 40 GRT-0228
+
+  A usage of 65535 is a 16-bit count run below zero. The repair commands keep their own
+  incremental routing for their parasitics, and the route stage makes new guides on the
+  filled placement in any case. The ECO keeps its incremental global route, since its reroute
+  now uses those guides, and falls back to a full one if that stops.
+
+ECO reroute
+-----------
+
+The second ECO run of the base (closure-eco2, run record closure) repaired setup at SS to
++12.3 ps and hold at FF to +8.0 ps, and after its reroute on new guides sign-off read -19.6 ps
+setup: the paths into the type buffers' write data moved by 32 ps. Two reroutes of the same
+repair were run on closure's routed database, each in a build folder of its own with 4 threads,
+beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reroute
+     - result
+   * - eco-wires
+     - only the wires of the 1,799 nets whose pins, cells or places changed are removed (914 of
+       them routed); the other nets keep their wires and guides
+     - the router reached 914,930 violations at 30% of its first pass and took 15.6 GB; stopped
+   * - eco-guides
+     - every signal wire removed; the guides of the incremental global route kept
+       (commit 875c7db)
+     - 0 router violations after 1 h 41 min of detailed routing, 435,382 um of wire; setup at
+       SS +7.5 ps, hold at FF +4.6 ps in both modes, setup at TT +229.3 ps (the flow's timing
+       on its own extraction, which equals sign-off's to 0.1 ps)
+
+With the guides kept, the repaired setup slack moved by 4.8 ps and hold by 3.4 ps, against 32 ps
+on new guides. The first row is why the ECO removes every wire. ``flow/finish.tcl`` and
+``flow/gds.sh`` then made eco-guides' final database and GDS, and sign-off judged its slack and
+electrical checks (``signoff run -j 3 signoff/dge.toml --only slack,electrical``, in a clone of
+commit 2024751 whose ``build/dge/final.*`` point at them)::
+
+    PASS  electrical   13 of 13 items passed, 586 s
+    FAIL  slack        36 of 37 items passed, 588 s
+            fail pending/setup/func/SS: nothing fails under the pending row dge:slack:setup/func/SS: remove the row
+    figures: period_ns=0.941 setup_slack_ns=0.007488 hold_slack_ns=0.004587
+
+Every setup and hold item passes in both modes at SS, TT and FF; the one failure is the pending
+row that the release run's sign-off had to keep until its own result was known.
+
+Write clock of the type buffers
+-------------------------------
+
+A probe with the flow's timing at SS (one corner loaded) read the clock arrivals that the setup
+misses into the type buffers' write data come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - register mean
+     - record queue head
+     - write clocks
+   * - closure, after clock balancing (placement parasitics)
+     - target 400.6 ps
+     - 430.3 ps (eight balancing buffers)
+     - 399.9 to 401.8 ps
+   * - closure, routed (route SPEF)
+     - 396.4 ps
+     - 390.2 ps
+     - 361.6 to 362.4 ps
+
+The balancing aimed the write clocks 20 ps ahead of the target. On the routed database they
+arrive 28 ps ahead of the queue head registers that launch the write data, and 34 ps ahead of
+the register mean, and the write clock's own branch (two balancing buffers and the write gate)
+takes the early derate against the late one on the head registers' eight. The own clock check
+requires every macro clock to arrive no later than the register mean, so the write clocks can
+move later by about 30 ps at most; that alone does not cover the 32 ps that a reroute moved
+these paths, and it was not tried.
+
+Stages of the base
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (6 threads)
+     - result
+   * - synth, floorplan, global, place
+     - 177 s, 50 s, 560 s, 315 s
+     - as in run closure
+   * - tree
+     - 246 s
+     - clk_core registers 220 to 439 ps at SS, skew 218 ps
+   * - cts
+     - 2,445 s
+     - 1,810 balancing buffers (clk_core registers 392 to 440 ps at SS, macros 355 to 378 ps),
+       7,422 hold buffers; -11.9 ps setup at SS, +4.9 ps hold at FF (placement parasitics)
+   * - grt (first start, commit b4e9188)
+     - 1,099 s
+     - stopped with GRT-0228 in ``global_route -end_incremental`` after the repair
+   * - grt (commit 2024751)
+     - 1,502 s
+     - 897 slew and fanout buffers, 303 hold buffers; after the final global route -9.8 ps
+       setup at SS and -9.2 ps hold at FF, no overflow (29.6% of the tracks)
+   * - route
+     - 4,184 s
+     - 0 violations, 416,897 um of wire
+   * - eco
+     - 5,146 s
+     - routed: -19.0 ps setup (TNS -218.2 ps), -5.3 ps hold at FF; repaired to +13.3 ps and
+       +8.0 ps with 1,013 cells added (984 hold buffers, 29 slew buffers) and 78 resized or
+       moved; rerouted on the kept guides to 0 violations, 419,001 um
+   * - finish
+     - 711 s
+     - +4.3 ps setup at SS, +217.1 ps at TT; hold +1.6 ps at FF, +8.5 ps at TT, +12.9 ps at SS,
+       the same in shift mode; no slew, capacitance or fanout violation
+
+The reroute moved setup by 9.0 ps and hold by 6.4 ps from the repaired figures. The final
+database has 61,627 instances with 2,538 taps and 8 macros (81,890 fillers and decaps besides),
+of which 15,573 are buffers: 8,772 hold, 3,171 repair, 1,820 tree and 1,810 balancing buffers.
+Without buffers, 46,054 (``scripts/instance_count.tcl``).
+
+Sign-off of the base
+--------------------
+
+PENDING
+
+Trimmed revision
+----------------
+
+PENDING
