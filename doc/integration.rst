@@ -8,9 +8,9 @@ the DMA link leaves on the east edge below the notch, and everything else is on 
 Ports, protocols and registers are given in the Bocaccio-DGE interface document. Two revisions
 ship, the base and a trimmed one, with the same netlist and ports (see Revisions below).
 
-Figures are marked with the run that measured them. The block is not signed off yet, and the
-figures below come from run first-pass, which ended in SIGNOFF FAIL on slack, clock slew and data
-slew. They will be replaced by those of the signed-off run.
+Figures are marked with the run that measured them. The base revision is signed off in run
+release (SIGNOFF PASS, commit 2024751); the trimmed revision is not signed off yet. Clock, power and IR figures are
+run release's; the views' sizes and the timing-model example are still those of run first-pass.
 
 Hand-off views
 --------------
@@ -166,60 +166,55 @@ them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks r
      - Clock of the register port
 
 Insertion delay is the mean arrival at the block's registers, midway between the early and late
-arrival with the 5% derates. We measured it in the sessions that write the timing models, with
-an ideal edge at the clock pin (run first-pass). With the specification's ``BUFx2_ASAP7_75t_L``
-driving the pin, as sign-off times the block, the means are higher (run first-pass, sign-off).
+arrival with the 5% derates. The ideal-edge rows come from the sessions that write the timing
+models of the base (``make views``, run release); the rows with the specification's
+``BUFx2_ASAP7_75t_L`` driving the pin, as sign-off times the block, are sign-off's mean clock
+arrival (run release).
 
-.. list-table:: Insertion delay, run first-pass
+.. list-table:: Insertion delay of the base, run release
    :header-rows: 1
-   :widths: 16 28 14 14 14 14
+   :widths: 20 32 16 16 16
 
    * - Clock
      - Drive at the pin
      - SS
      - TT
      - FF
-     - Earliest to latest pin, SS
    * - ``clk_core``
      - ideal edge
-     - 321.6 ps
-     - 249.7 ps
-     - 208.7 ps
-     - 245.2 to 389.5 ps
+     - 319.2 ps
+     - 247.8 ps
+     - 207.1 ps
    * - ``clk_core``
      - ``BUFx2_ASAP7_75t_L``
-     - 371.2 ps
-     - 278.0 ps
-     - 226.7 ps
-     -
+     - 368.3 ps
+     - 276.0 ps
+     - 224.9 ps
    * - ``dma_clk``
      - ideal edge
-     - 250.6 ps
-     - 196.3 ps
-     - 164.2 ps
-     - 190.8 to 281.1 ps
+     - 251.6 ps
+     - 196.7 ps
+     - 164.7 ps
    * - ``dma_clk``
      - ``BUFx2_ASAP7_75t_L``
-     - 309.6 ps
-     - 229.6 ps
+     - 309.4 ps
+     - 229.2 ps
      - 185.3 ps
-     -
    * - ``cfg_clk``
      - ideal edge
-     - 131.0 ps
+     - 130.9 ps
      - 97.8 ps
      - 79.3 ps
-     - 118.8 to 148.4 ps
    * - ``cfg_clk``
      - ``BUFx2_ASAP7_75t_L``
-     - 146.9 ps
+     - 146.8 ps
      - 108.6 ps
-     - 86.9 ps
-     -
+     - 86.8 ps
 
 The earliest pins are macro clock pins, which are aimed early on purpose. The block's registers on
-port paths lie within 30 ps of the mean (run first-pass: ``clk_core`` -12.5 to +20.1 ps and
-``dma_clk`` -15.3 to +11.4 ps at SS). The timing models carry the clock tree's arcs and the clock
+port paths lie within 30 ps of the mean (run release, sign-off: at most 13.9 ps from the mean on
+``clk_core`` and 11.6 ps on ``dma_clk`` at SS; in run first-pass the ``clk_core`` pins spread from
+245.2 to 389.5 ps at SS with an ideal edge). The timing models carry the clock tree's arcs and the clock
 pins' capacitance (run first-pass: 16.4 fF on ``clk_core``, 19.5 fF on ``dma_clk`` at SS), so a
 chip-level tree can be balanced against them.
 
@@ -300,7 +295,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Their pins are ten M9 straps
 wide, running north to south at a pitch of 21.6 um, and the chip's grid connects there. The three
 straps of each net east of the notch end at y = 60.02 um. Signals use M1 to M7.
 
-.. list-table:: Power and IR drop, run first-pass (workload at TT, 0.7 V)
+.. list-table:: Power and IR drop of the base, run release (workload at TT, 0.7 V)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -308,16 +303,16 @@ straps of each net east of the notch end at y = 60.02 um. Signals use M1 to M7.
      - Figure
      - Note
    * - Power of the block
-     - 39.44 mW
+     - 39.94 mW
      - estimate
    * - of which the eight macros
      - 20.93 mW
      - estimate
    * - Current per rail
-     - 56 mA
+     - 57 mA
      - estimate
    * - Static IR drop, fed at the M9 straps
-     - 8.28 mV (1.18%)
+     - VDD 7.44 mV (1.06%), VSS 6.62 mV (0.95%)
      - estimate
 
 The workload keeps all four stage links valid at one digest per core cycle. The IR limit of 3% per
@@ -356,12 +351,15 @@ the same in both.
 
 The timing models, parasitics and abstract differ between the revisions, so the chip must take all
 views from the revision that it places. A script compares the pin coordinates of the two
-revisions and reports any difference outside the east edge. The trimmed revision has not been
-routed yet, so its views have not been made.
+revisions and reports any difference outside the east edge; in run release it found none.
+The trimmed revision is routed in run release, and its sign-off was still running when this was
+written.
 
-Both revisions are rebuilt from a clean checkout with the installed tools. The trimmed revision's
-stages run with ``REVISION=trim`` and start from the base revision's scanned netlist, written at
-global placement.
+Both revisions are rebuilt from a clean checkout with the installed tools, with ``build/`` a link
+to an empty folder outside the checkout. The trimmed revision's stages run with
+``REVISION=trim`` and start from the base revision's scanned netlist, written at global
+placement. Run release used ``make signoff THREADS=6``; the router and the placer give other
+layouts at other thread counts, so the same count rebuilds the same databases.
 
 .. list-table::
    :header-rows: 1

@@ -142,9 +142,74 @@ Without buffers, 46,054 (``scripts/instance_count.tcl``).
 Sign-off of the base
 --------------------
 
-PENDING
+``signoff run -j 6 signoff/dge.toml --record``, run by ``make signoff`` on the final database
+(about 57 minutes, most of it the mutants with the full-length flush counter bench)::
+
+    PASS  lvs          7 of 7 items passed, 389 s
+    PASS  electrical   13 of 13 items passed, 675 s
+    PASS  slack        36 of 36 items passed, 681 s
+    PASS  ir           2 of 2 items passed, 1378 s
+    PASS  drc          3 of 3 items passed, 2296 s
+    PASS  clocks       22 of 22 items passed, 2414 s
+    PASS  mutants      2 of 2 items passed, 3440 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS dge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +4.3 ps in functional mode and +33.0 ps in shift mode; hold is +1.6 ps at FF,
++8.5 ps at TT and +12.9 ps at SS (shift mode +1.6, +8.5 and +12.6 ps). Clock slew is 48.6 ps
+at TT, port skew at most 13.9 ps on ``clk_core`` and 11.6 ps on ``dma_clk`` at SS, mean
+``clk_core`` arrival 368.3 ps at SS and skew 51.1 ps. IR drop is 1.06% on VDD and 0.95% on VSS,
+power 39.94 mW in the workload (20.93 mW of it the macros, an estimate), DRC 0 with the kit's
+deck, and the die area 20,612.6 um2 against the goal of 20,613. Before the run, the pending row
+for the base's setup was taken out of the clean clone's ``signoff/pending``, once the finish
+stage's timing (which equalled sign-off's to 0.1 ps in run correlation) showed setup met;
+otherwise sign-off would have failed the row as one that nothing fails under.
+
+The own checks that ``make signoff`` runs on the same database: ``clock_report`` 21 of 21,
+``xcheck`` and ``scan-shift`` (ten chains traced, order and shift) pass, and ``check_floorplan``
+passes 48 of 49 items and fails utilization (63.5% of the 15,245 um2 free core against 60%).
+The base's hand-off views (``make views REVISION=base``) passed their 27 checks. The layout
+picture is ``make layout-image`` with ``PIXELS=500``.
+
+.. image:: release/layout.png
 
 Trimmed revision
 ----------------
 
-PENDING
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (6 threads)
+     - result
+   * - floorplan, global, place
+     - 51 s, 467 s, 253 s
+     - as in run closure
+   * - tree, cts
+     - 311 s, 2,502 s
+     - -141.7 ps setup, +4.9 ps hold (placement parasitics), as in run closure
+   * - grt
+     - 1,754 s
+     - -249.8 ps setup before the repair; 778 slew and fanout buffers; no overflow (40.3% of the
+       tracks)
+   * - route
+     - 6,296 s
+     - 0 violations, 511,289 um of wire
+   * - eco
+     - 6,336 s
+     - routed: -69.1 ps setup (TNS -1,980.3 ps), -6.0 ps hold at FF; repaired to +12.6 ps and
+       +8.0 ps with 575 cells added (559 hold buffers, 16 slew buffers) and 142 resized or
+       moved; rerouted on the kept guides to 0 violations, 513,492 um
+   * - finish
+     - 712 s
+     - -34.5 ps setup at SS (TNS -1,022.5 ps), +192.8 ps at TT; hold +5.3 ps at FF, +8.7 ps at
+       TT, +10.2 ps at SS, the same in shift mode; 2 pins over the slew limit (321.1 and 320.1 ps)
+
+The reroute moved the trimmed revision's setup by 47 ps, against 9 ps in the base: its paths from
+the record queue into the type buffers' write data cross the south-east region that the queue,
+the DMA logic and the buffers share. The pending row for its hold was taken out of the clean
+clone's ``signoff/pending`` before its sign-off, as for the base.
+
+Its sign-off run was still running when this record was written.
+
+.. image:: release/layout_trim.png

@@ -144,3 +144,22 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (router)
      - 61,523 instances with taps and macros
      - release.rst
+   * - release (base)
+     - clean-checkout ``make signoff THREADS=6``, commit 2024751: GDS, ECO, complete sign-off
+       (SIGNOFF PASS) and own checks
+     - +4.3 ps (sign-off, func)
+     - 0
+     - +1.6 ps func and shift at FF (sign-off)
+     - 0 at global route (29.6% of tracks)
+     - 0 (router and the kit's deck)
+     - 61,627 instances with taps and macros; 63.5% of the free core
+     - release.rst
+   * - release (trimmed)
+     - the same run: GDS and ECO; sign-off running when recorded
+     - -34.5 ps (flow, final)
+     - -1,022.5 ps
+     - +5.3 ps func and shift at FF (flow)
+     - 0 at global route (40.3% of tracks)
+     - 0 (router)
+     - 177.12 x 101.52 um die
+     - release.rst

@@ -12,7 +12,7 @@ that leaves a strip along the east edge to the DMA engine.
 
 | base revision (`dge`) | trimmed revision (`dge_trim`) |
 |---|---|
-| ![Base layout](runs/closure/layout.png) | ![Trimmed layout](runs/closure/layout_trim.png) |
+| ![Base layout](runs/release/layout.png) | ![Trimmed layout](runs/release/layout_trim.png) |
 
 The repository holds the RTL (`rtl/`), the testbench (`tb/`, and `tests/counter/` for the long
 counter run), the Python reference model and the Murphi models (`model/`), constraints by mode
@@ -22,40 +22,41 @@ counter run), the Python reference model and the Murphi models (`model/`), const
 
 ## Status
 
-Neither revision is signed off. The base revision ran from RTL to GDS and through the complete
-sign-off run in run closure (run record closure), on the flow of commit ed738ba and the RTL of
-commit a446cdd. That run's verdict was SIGNOFF FAIL on slack alone, with 25 checks passing:
-setup at SS missed by 11.5 ps into the type buffers' write data, and hold by 4.3 ps at FF and
-0.2 ps at TT, after the ECO stage had repaired them and routed the block again. A second ECO
-round with the wider margins now committed (run closure-eco2) cleared hold in both modes at every
-corner, and its sign-off slack, clocks and electrical checks pass except setup at SS, now -19.6
-ps on 17 endpoints into the same write data. Its database is the base's final one. The flow's
-own timing of the routed database equals sign-off's to 0.1 ps (run record correlation). Clock
-insertion is 372 ps at SS, skew 60.7 ps, port skew 20.9 ps and clock slew 49.0 ps (run closure).
+Run release (run record release) is `make signoff THREADS=6 RECORD=--record` in a clean clone
+with an empty build folder, on commit 2024751 and the RTL of commit a446cdd. It built both
+revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks and
+compared the pins.
 
-The trimmed revision was placed and routed from the base's scanned netlist (0 router
-violations). Its ECO stage was lost after its detailed route, because the ECO script was edited
-while it ran, and there was no time to run it again. Its final database was therefore made from
-its routed database without the ECO, and it misses setup by 79.0 ps at SS (TNS -1,470 ps), from
-the record queue into the type buffers, which share the narrower east region with the DMA logic,
-and hold by 2.5 ps at FF. The pin comparison passes on the two revisions' final DEFs.
+- **Base (`dge`): SIGNOFF PASS**, 28 checks passed and 6 not applicable, at every corner and
+  mode. Of the own checks, `clock_report`, `xcheck` and `scan-shift` pass; `check_floorplan`
+  passes 48 of 49 items and fails utilization (63.5% of the free core against its 60%), which
+  stays open in `signoff/pending`. `signoff run --release` on the base was started after this run.
+- **Trimmed (`dge_trim`): not signed off yet.** Routed and rerouted by its ECO with 0 router
+  violations; the flow's final timing (equal to sign-off's to 0.1 ps in the base) misses setup at
+  SS by 34.5 ps and slew on 2 pins by up to 1.1 ps, and meets hold in both modes. Its sign-off
+  run was still running when this was written.
 
-| target | specification | base, run closure | run |
-|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 941 ps | -19.6 ps WNS, -146.4 ps TNS (17 endpoints, all into the type buffers' write data); -11.5 ps in run closure | closure-eco2 (sign-off) |
-| setup at TT and FF, dma_clk, cfg_clk, shift mode | met | met | closure (sign-off) |
-| hold, func and shift | 0 at every corner | met (FF +0.6 ps, TT +8.2 ps); the scan inputs now meet hold | closure-eco2 (sign-off) |
-| clock slew (TT) | at most 60 ps | met | closure (sign-off) |
-| data slew, capacitance | Liberty's limits | met | closure (sign-off) |
-| port registers, macro clocks | within 30 ps of the mean; macros early and gated | port skew 20.9 ps; `scripts/clock_report.tcl` 21 of 21 items | closure |
-| throughput | one digest per core cycle | 1,000 digests per 1,000 cycles | closure (bench, test=workload) |
-| instances | about 48,000 | 61,523 with taps and macros, 46,054 without buffers (8,655 hold, 3,184 repair, 1,820 tree, 1,810 balancing) | closure-eco2 |
-| outline and die area | 2:1 L, notch 30% x 40%, bounding box at most 20,613 um2 | 203.04 x 101.52 um (20,612.6 um2), notch 60.91 x 40.50 um | closure |
-| utilization | 50% at the start | 50.0% at the floorplan; 63.5% of the free core at the end, above the own check's 60% | closure-eco2 |
-| static IR drop | 3% per rail | VDD 1.08% (7.5 mV), VSS 0.94% (6.6 mV) | closure (sign-off) |
-| power | not specified | 40.1 mW in the workload, 20.9 mW of it the macros (an estimate) | closure (sign-off) |
-| DRC, LVS | clean | DRC 0 (the kit's KLayout deck), LVS 7 of 7, router 0 | closure (sign-off) |
-| pin edges, macro row, chains, layers | as specified | `scripts/check_floorplan.tcl` 48 of 49 items (utilization fails); scan shift passes | closure-eco2 |
+The ECO stage now routes the block again on the guides of its incremental global route. With new
+guides, the reroute had moved the repaired paths into the type buffers' write data by up to 32
+ps, which left the base 19.6 ps short (run closure-eco2); with the guides kept, the base's
+repaired +13.3 ps setup came out at +4.3 ps and its +8.0 ps hold at +1.6 ps.
+
+| target | specification | base, run release (sign-off) |
+|---|---|---|
+| clk_core setup, func, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 941 ps | +4.3 ps; TT +177.4 ps, FF +269.3 ps; shift mode +33.0 ps at SS |
+| hold, func and shift | 0 at every corner | FF +1.6 ps, TT +8.5 ps, SS +12.9 ps (shift +1.6, +8.5, +12.6 ps) |
+| clock slew (TT) | at most 60 ps | 48.6 ps |
+| data slew, capacitance | Liberty's limits | met (13 of 13 items) |
+| port registers, macro clocks | within 30 ps of the mean; macros early and gated | sign-off's port skew: clk_core 13.9 ps, dma_clk 11.6 ps at SS; `scripts/clock_report.tcl` 21 of 21 items |
+| clock insertion and skew | not specified | clk_core 368.3 ps mean at SS, skew 51.1 ps |
+| throughput | one digest per core cycle | 1,000 digests per 1,000 cycles (bench, test=workload) |
+| instances | about 48,000 | 61,627 with taps and macros, 46,054 without buffers (8,772 hold, 3,171 repair, 1,820 tree, 1,810 balancing) |
+| outline and die area | 2:1 L, notch 30% x 40%, bounding box at most 20,613 um2 | 203.04 x 101.52 um (20,612.6 um2), notch 60.91 x 40.50 um |
+| utilization | 50% at the start | 50.0% at the floorplan; 59.8% in sign-off's count; 63.5% of the free core in `check_floorplan`, above its 60% |
+| static IR drop | 3% per rail | VDD 1.06% (7.44 mV), VSS 0.95% (6.62 mV) |
+| power | not specified | 39.94 mW in the workload at TT, 20.93 mW of it the macros (an estimate) |
+| DRC, LVS | clean | DRC 0 (the kit's KLayout deck, 258 rules), LVS 7 of 7, router 0 |
+| pin edges, macro row, chains, layers | as specified | `scripts/check_floorplan.tcl` 48 of 49 items (utilization fails); scan shift passes on all ten chains |
 
 Timing is sign-off's, on its own extraction of the routed layout. Figures that touch the macros
 rest on their typical-only view and are estimates. The filter has four banks (512 entries) and
@@ -64,13 +65,13 @@ that four banks come nearest the planned instance count (run record trial-synthe
 
 ### Trimmed revision
 
-| target | specification | trimmed, run closure |
+| target | specification | trimmed, run release |
 |---|---|---|
 | outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um; 55.9% at the start with taps |
-| netlist | the base's scanned netlist, frozen | placed and routed from it; frozen and equivalence checks: see run record closure |
-| pins | north and west unchanged, DMA pins in order and pitch on the new edge | `scripts/pin_compare.py` passes on both final DEFs (1,160 pins unchanged, 69 DMA pins at x = 177.12 um) |
-| setup at SS, hold at FF | 941 ps, 0 | -79.0 ps and -2.5 ps on the final database, made without the ECO |
-| routing | clean | 0 router violations, 40.3% of the tracks at global route (base 30.9%) |
+| netlist | the base's scanned netlist, frozen | placed and routed from it |
+| setup at SS, hold at FF | 941 ps, 0 | -34.5 ps (TNS -1,022.5 ps) and +5.3 ps in the flow's final timing; repaired to +12.6 ps by the ECO before its reroute |
+| slew | Liberty's 320 ps | 2 pins at 321.1 and 320.1 ps at SS in the flow |
+| routing | clean | 0 router violations, 513,492 um of wire; 40.3% of the tracks at global route (base 29.6%) |
 
 ### RTL freeze
 
@@ -84,9 +85,15 @@ a report, a review or a failing test, written in its commit.
   correlation).
 - Shift-mode hold from the scan inputs (-77.4 ps) is repaired before routing.
 - Data slew (up to 372 ps) and clock slew (62.2 ps at TT) meet their limits.
-- The ECO stage is in the chain and ends with 0 router violations and a clean DRC.
+- The ECO stage is in the chain, routes on the kept guides and ends with 0 router violations
+  and a clean DRC; the base's setup and hold misses are closed (run record release).
 - The drop counter's bit-22 mutant is caught by the flush counter bench (control mutants 20 of
   20 in `make signoff`).
+
+## Release 1.0
+
+v1.0 is not tagged yet: the trimmed revision's sign-off and the base's release run were still
+running when this was written.
 
 ## Tools
 
@@ -110,20 +117,22 @@ netlist. It takes about 25 minutes with 4 threads.
 
 Both revisions, their sign-off runs and the pin comparison are
 
-    make signoff THREADS=7
+    make signoff THREADS=6
 
 which builds the base up to global placement, then both revisions side by side up to the GDS,
-runs `signoff run` and the own checks on each, and then `scripts/pin_compare.py`. Each revision
-needs about 4 hours to GDS with 7 threads, most of it detailed routing, which the ECO stage runs a
-second time, and the sign-off run takes about 45 minutes more. `RECORD=--record` writes the
-figures to `runs/signoff.csv`.
+runs `signoff run` and the own checks on each, and then `scripts/pin_compare.py`. In run
+release, with 6 threads for each revision, the base took 4 h 16 min to GDS and the trimmed
+revision 5 h 11 min after the base's global placement, most of it detailed routing, which the ECO stage runs a second time; each
+sign-off run took about 57 minutes more. The thread count is part of the result: the router
+and the placer give other layouts at other counts. `RECORD=--record` writes the figures to
+`runs/signoff.csv`.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place` | synthesis, floorplan with power grid and scan swap, global placement with the scan stitch, placement repair |
 | `make tree`, `cts` | clock tree; clock balancing, setup and hold repair in both modes |
 | `make grt`, `route` | global route and repair; fillers and detailed route |
-| `make eco` | repair on routed parasitics and a second detailed route |
+| `make eco` | repair on routed parasitics and a second detailed route on the kept guides |
 | `make finish` | final database, DEF, netlist, SPEF and GDS (`build/dge/final.*`) |
 | `make views` | hand-off views of one revision (`build/dge/views`, `build/dge_trim/views`) |
 | `make level-signoff` | sign-off and own checks of one revision |
@@ -144,35 +153,31 @@ outside the checkout, for example under /var/cache.
 timing models for SS, TT and FF (each written in a session with that corner alone, from the
 functional constraints without `set_driving_cell`), the netlist, a SPEF per corner, the
 constraints of each mode and a pin-order file, and checks them against each other. The views of
-run closure's base database (`build/dge/views`) and of the trimmed revision's final database
-(`build/dge_trim/views`) were built, and each passed its 27 view checks. The integration notes
-(`doc/integration.rst`) describe the views, pins, clocks, budgets and power, with the figures of
-run first-pass.
+run release's final databases were built in its build folder (`make views REVISION=base` and
+`REVISION=trim`): the base's passed its 27 view checks; the trimmed revision's were being built when this was written. The integration notes
+(`doc/integration.rst`) describe the views, pins, clocks, budgets and power.
 
 ## Open items
 
-- Base setup at SS misses by 19.6 ps (`signoff/pending`) on the paths from the record queue head
-  into the type buffers' write data. The write clock runs on a branch of its own, so the
-  late-early derates put it about 80 ps ahead of the launching register, and each reroute of
-  the ECO moves these long paths by tens of ps (-11.5 ps after the first round, -19.6 ps after
-  the second, which repaired them to +12.3 ps). Placing the queue head next to the type buffers,
-  or registering the write data at the macro, was not tried.
-- The own floorplan check reads 63.5% utilization of the free core on the final database, above
-  its 60%; the instance count is 61,523 against the planned 48,000. Most of the 8,655 hold
-  buffers serve scan hops between clock branches (3,889 misses after the tree) and the input
-  ports, whose budget counts from a reference register's early arrival (1,502). Three clock
-  tree attempts are in run record clock-tree: the third (insertion delay on, macro clock gates
-  hung on an early trunk net) needed 734 balancing buffers instead of 1,810 and 7,007 hold
-  buffers instead of 7,481, but came after the closure run had started and is not in the flow.
-- The trimmed revision's ECO stage must run again: the final database was made from its routed
-  database, and it misses setup by 79 ps and hold by 2.5 ps. Its south-east region is crowded
-  (40.3% of the tracks at global route against 30.9% in the base); moving the macros apart from
-  the DMA logic was not tried. Its complete sign-off run has not been made; a partial one is in
-  run record closure.
-- The base's hand-off views were built on run closure's database and checked (27 of 27); they
-  were not rebuilt on the second ECO round's database.
-- Neither `make signoff` from a clean checkout of this commit nor the release run was made, and
-  v1.0 is not tagged, since neither revision is signed off.
+- The own floorplan check reads 63.5% utilization of the free core on the base's final
+  database, above its 60% (listed in `signoff/pending`); the instance count is 61,627 against
+  the planned 48,000. Most of the 8,772 hold buffers serve scan hops between clock branches
+  (3,889 misses after the tree in run closure) and the input ports, whose budget counts from a
+  reference register's early arrival (1,502). Three clock tree attempts are in run record
+  clock-tree: the third (insertion delay on, macro clock gates hung on an early trunk net)
+  needed 734 balancing buffers instead of 1,810 and 7,007 hold buffers instead of 7,481, but is
+  not in the flow. Sign-off's own count of utilization (59.8%) passes.
+- The trimmed revision misses setup at SS (-34.5 ps in the flow) from the record queue into
+  the type buffers' write data across its crowded south-east region (40.3% of the tracks at
+  global route against 29.6% in the base): its ECO repaired it to +12.6 ps, and the reroute
+  moved it by 47 ps, against 9 ps in the base. Moving the type buffers and the record queue apart
+  from the DMA logic was not tried.
+- The type buffers' write clocks arrive about 28 ps ahead of the record queue's head registers
+  on the routed base, where the balancing aimed at 20 ps ahead of the target (run record
+  release). The base meets setup on these paths by 4.3 ps after repair; aiming the write clock
+  from its launching registers instead of the common target was not tried.
+- The integration notes give the release run's sign-off figures for power, IR drop and clock
+  arrival; their ideal-edge insertion table is from the views of run release.
 - One mutant survives in the draw: it inverts a constant slot of the CRC-40 term tree, which
   flips signature bit 30 for every digest; the signature is only compared with other
   signatures, so no output can show it.
