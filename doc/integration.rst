@@ -9,7 +9,8 @@ Ports, protocols and registers are given in the Bocaccio-DGE interface document.
 ship, the base and a trimmed one, with the same netlist and ports (see Revisions below).
 
 Figures are marked with the run that measured them. The base revision is signed off in run
-release (SIGNOFF PASS, commit 2024751); the trimmed revision is not signed off yet. Clock, power and IR figures are
+release (SIGNOFF PASS, commit 2024751); the trimmed revision is not (SIGNOFF OPEN: setup at SS
+misses by 34.5 ps and slew by 1.1 ps on two pins). Clock, power and IR figures are
 run release's; the views' sizes and the timing-model example are still those of run first-pass.
 
 Hand-off views
@@ -352,8 +353,8 @@ the same in both.
 The timing models, parasitics and abstract differ between the revisions, so the chip must take all
 views from the revision that it places. A script compares the pin coordinates of the two
 revisions and reports any difference outside the east edge; in run release it found none.
-The trimmed revision is routed in run release, and its sign-off was still running when this was
-written.
+In run release the trimmed revision's views were built and passed their checks; it is not signed
+off (see above), so the base is the revision to use.
 
 Both revisions are rebuilt from a clean checkout with the installed tools, with ``build/`` a link
 to an empty folder outside the checkout. The trimmed revision's stages run with

@@ -210,6 +210,57 @@ the record queue into the type buffers' write data cross the south-east region t
 the DMA logic and the buffers share. The pending row for its hold was taken out of the clean
 clone's ``signoff/pending`` before its sign-off, as for the base.
 
-Its sign-off run was still running when this record was written.
+Its sign-off (``signoff run -j 6 signoff/dge_trim.toml --record``, by ``make signoff``)::
+
+    PASS  frozen       2 of 2 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 430 s
+    PASS  lvs          7 of 7 items passed, 460 s
+    OPEN  electrical   11 of 13 items passed, 1140 s
+    OPEN  slack        35 of 36 items passed, 1150 s
+    PASS  drc          3 of 3 items passed, 2218 s
+    PASS  clocks       22 of 22 items passed, 2799 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN dge_trim (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack fails on setup at SS alone: -34.5 ps on 65 of 23,124 endpoints (1,023 ps in all), from
+``record_queue.head`` into the type buffers' write data; hold is +5.3 ps at FF in both modes.
+Electrical fails on two pins at 321.1 and 320.1 ps against 320 ps at SS. Both are rows of
+``signoff/pending``, so the verdict is SIGNOFF OPEN. Clock slew is 55.5 ps, port skew 22.1 ps,
+IR drop 0.99% on VDD and 0.97% on VSS, power 40.69 mW, DRC 0, and the die area 17,981.2 um2
+against its goal of 17,982. The own checks: ``clock_report`` 21 of 21, ``xcheck`` and
+``scan-shift`` pass, ``check_floorplan`` fails utilization (69.8% of the 13,720 um2 free core
+against 66.7%). The views (``make views REVISION=trim``) passed their 27 checks, and
+``scripts/pin_compare.py`` passed on the two final DEFs.
+
+Release sign-off of the base
+----------------------------
+
+``signoff run -j 8 signoff/dge.toml --release`` on the base's final database, in the same clone
+after ``make signoff``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run was not made for the trimmed revision, whose verdict is SIGNOFF OPEN.
+
+End of the run
+--------------
+
+``scripts/pin_compare.py`` on the two final DEFs::
+
+    pins: 1229 compared, 1160 fixed pins unchanged, 69 DMA pins, east edge at x = 177.120 um (base 203.040 um), DMA pins shifted 0.000 um along it
+    PINS PASS
+
+``make signoff`` then ended with status 2: ``check_floorplan`` failed its utilization item on
+both revisions, and each level's target fails when an own check fails. Every other own check
+and the pin comparison passed.
+
+Which pending rows changed
+--------------------------
+
+Before each level's sign-off, a helper script outside the repository compared the finish
+stage's timing with the clone's ``signoff/pending`` and took out the rows whose items passed
+there: ``dge:slack:setup/func/SS`` and ``dge_trim:slack:hold/*/FF``. The committed
+``signoff/pending`` now holds the same rows, with the release run's figures in their text.
 
 .. image:: release/layout_trim.png

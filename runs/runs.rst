@@ -155,10 +155,10 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 61,627 instances with taps and macros; 63.5% of the free core
      - release.rst
    * - release (trimmed)
-     - the same run: GDS and ECO; sign-off running when recorded
-     - -34.5 ps (flow, final)
-     - -1,022.5 ps
-     - +5.3 ps func and shift at FF (flow)
+     - the same run: GDS, ECO, complete sign-off (SIGNOFF OPEN on slack and slew) and own checks
+     - -34.5 ps (sign-off, func)
+     - -1,023 ps
+     - +5.3 ps func and shift at FF (sign-off)
      - 0 at global route (40.3% of tracks)
      - 0 (router)
      - 177.12 x 101.52 um die

@@ -13,3 +13,17 @@ dge,setup_slack_ns,0.004305
 dge,synth_cells,44823
 dge,timed_endpoints,46478
 dge,wire_length_um,419001
+dge_trim,bench_digests_per_kcycle,1000
+dge_trim,cell_area_um2,9506.55
+dge_trim,core_area_um2,17384
+dge_trim,die_area_um2,17981.2
+dge_trim,excepted_endpoints,2240
+dge_trim,exceptions,26
+dge_trim,hold_slack_ns,0.005328
+dge_trim,max_delays_ns,0.941
+dge_trim,period_ns,0.941
+dge_trim,power_mw,40.6898
+dge_trim,setup_slack_ns,-0.034484
+dge_trim,synth_cells,44777
+dge_trim,timed_endpoints,46478
+dge_trim,wire_length_um,513492

@@ -28,13 +28,19 @@ revisions from the RTL to the GDS, ECOs included, signed each off, ran the own c
 compared the pins.
 
 - **Base (`dge`): SIGNOFF PASS**, 28 checks passed and 6 not applicable, at every corner and
-  mode. Of the own checks, `clock_report`, `xcheck` and `scan-shift` pass; `check_floorplan`
-  passes 48 of 49 items and fails utilization (63.5% of the free core against its 60%), which
-  stays open in `signoff/pending`. `signoff run --release` on the base was started after this run.
-- **Trimmed (`dge_trim`): not signed off yet.** Routed and rerouted by its ECO with 0 router
-  violations; the flow's final timing (equal to sign-off's to 0.1 ps in the base) misses setup at
-  SS by 34.5 ps and slew on 2 pins by up to 1.1 ps, and meets hold in both modes. Its sign-off
-  run was still running when this was written.
+  mode; `signoff run --release` on the same database then also gave SIGNOFF PASS (29 passed,
+  the record check included). Of the own checks, `clock_report`, `xcheck` and `scan-shift`
+  pass; `check_floorplan` passes 48 of 49 items and fails utilization (63.5% of the free core
+  against its 60%), which stays open in `signoff/pending`.
+- **Trimmed (`dge_trim`): SIGNOFF OPEN, not signed off.** 27 checks pass, frozen and
+  equivalence among them; setup at SS misses by 34.5 ps on 65 endpoints and slew by 1.1 ps on
+  2 pins, both listed in `signoff/pending`. `clock_report`, `xcheck` and `scan-shift` pass;
+  `check_floorplan` fails utilization (69.8% of the trimmed free core against 66.7%).
+  `signoff run --release` was not run on it, since its misses are open.
+- The pin comparison (`scripts/pin_compare.py`) passes on the two final DEFs (1,160 fixed pins
+  unchanged, 69 DMA pins in order and pitch on the new edge), and the hand-off views of both
+  revisions built and passed their checks. `make signoff` itself ends with an error, from the
+  own floorplan check's utilization item on both revisions.
 
 The ECO stage now routes the block again on the guides of its incremental global route. With new
 guides, the reroute had moved the repaired paths into the type buffers' write data by up to 32
@@ -68,10 +74,14 @@ that four banks come nearest the planned instance count (run record trial-synthe
 | target | specification | trimmed, run release |
 |---|---|---|
 | outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um; 55.9% at the start with taps |
-| netlist | the base's scanned netlist, frozen | placed and routed from it |
-| setup at SS, hold at FF | 941 ps, 0 | -34.5 ps (TNS -1,022.5 ps) and +5.3 ps in the flow's final timing; repaired to +12.6 ps by the ECO before its reroute |
-| slew | Liberty's 320 ps | 2 pins at 321.1 and 320.1 ps at SS in the flow |
+| netlist | the base's scanned netlist, frozen | placed and routed from it; frozen and equivalence checks pass |
+| setup at SS, hold at FF | 941 ps, 0 | -34.5 ps on 65 endpoints (1,023 ps in all) and +5.3 ps (sign-off); the ECO had repaired setup to +12.6 ps before its reroute |
+| slew | Liberty's 320 ps | 2 pins at 321.1 and 320.1 ps at SS (sign-off) |
 | routing | clean | 0 router violations, 513,492 um of wire; 40.3% of the tracks at global route (base 29.6%) |
+| frozen netlist, equivalence, DRC, LVS | as the base | pass (sign-off) |
+| clocks, IR drop, power | as the base | clock slew 55.5 ps, port skew 22.1 ps; VDD 0.99%, VSS 0.97%; 40.69 mW (sign-off) |
+| pins | north and west unchanged, DMA pins in order and pitch on the new edge | `scripts/pin_compare.py` passes on both final DEFs |
+| utilization | 55.6% at the start | 69.8% of the 13,720 um2 free core in `check_floorplan`, above its 66.7% |
 
 ### RTL freeze
 
@@ -92,8 +102,21 @@ a report, a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-v1.0 is not tagged yet: the trimmed revision's sign-off and the base's release run were still
-running when this was written.
+Tag v1.0. The flow of commit 2024751 built both revisions in run release from a clean
+checkout (`make signoff THREADS=6`); the later commits change only the run records, the
+documentation and `signoff/pending`, whose rows now match what that run's sign-off read (the
+clone's copy had the same two rows taken out before its sign-off runs, see the run record).
+
+- Base (`dge`): signed off. SIGNOFF PASS from `make signoff` and from `signoff run --release`.
+  Use this revision unless the DMA engine's strip is approved.
+- Trimmed (`dge_trim`): **not signed off** (SIGNOFF OPEN). It misses setup at SS by 34.5 ps into
+  the type buffers' write data and slew by 1.1 ps on 2 pins; both are open items, not waivers.
+  It ships as the best routed database of the flow, for planning the DMA engine's strip.
+- Hand-off views: `make views REVISION=base` and `REVISION=trim` after `make signoff`, as
+  described in the integration notes. They are build outputs, not part of the repository.
+- Estimates: every figure that touches the macros rests on their typical-only view.
+- Open: the own floorplan check's utilization limit on both revisions, and the other items
+  below.
 
 ## Tools
 
@@ -154,7 +177,7 @@ timing models for SS, TT and FF (each written in a session with that corner alon
 functional constraints without `set_driving_cell`), the netlist, a SPEF per corner, the
 constraints of each mode and a pin-order file, and checks them against each other. The views of
 run release's final databases were built in its build folder (`make views REVISION=base` and
-`REVISION=trim`): the base's passed its 27 view checks; the trimmed revision's were being built when this was written. The integration notes
+`REVISION=trim`): the base's passed its 27 view checks, and the trimmed revision's also passed its 27. The integration notes
 (`doc/integration.rst`) describe the views, pins, clocks, budgets and power.
 
 ## Open items
