@@ -63,7 +63,7 @@ commit 2024751 whose ``build/dge/final.*`` point at them)::
     figures: period_ns=0.941 setup_slack_ns=0.007488 hold_slack_ns=0.004587
 
 Every setup and hold item passes in both modes at SS, TT and FF; the one failure is the pending
-row that the release run's sign-off had to keep until its own result was known.
+row for the base's setup, which the committed pending list still held at that time.
 
 Write clock of the type buffers
 -------------------------------
