@@ -1,29 +1,29 @@
 name,figure,value
 dge,bench_digests_per_kcycle,1000
-dge,cell_area_um2,9611.19
+dge,cell_area_um2,8940.92
 dge,core_area_um2,19959.4
 dge,die_area_um2,20612.6
 dge,excepted_endpoints,2240
 dge,exceptions,26
-dge,hold_slack_ns,0.001574
+dge,hold_slack_ns,0.004984
 dge,max_delays_ns,0.941
 dge,period_ns,0.941
-dge,power_mw,39.9364
-dge,setup_slack_ns,0.004305
+dge,power_mw,39.1439
+dge,setup_slack_ns,0.004693
 dge,synth_cells,44823
 dge,timed_endpoints,46478
-dge,wire_length_um,419001
+dge,wire_length_um,415560
 dge_trim,bench_digests_per_kcycle,1000
-dge_trim,cell_area_um2,9506.55
+dge_trim,cell_area_um2,8763.03
 dge_trim,core_area_um2,17384
 dge_trim,die_area_um2,17981.2
 dge_trim,excepted_endpoints,2240
 dge_trim,exceptions,26
-dge_trim,hold_slack_ns,0.005328
+dge_trim,hold_slack_ns,0.002166
 dge_trim,max_delays_ns,0.941
 dge_trim,period_ns,0.941
-dge_trim,power_mw,40.6898
-dge_trim,setup_slack_ns,-0.034484
+dge_trim,power_mw,38.3163
+dge_trim,setup_slack_ns,0.004342
 dge_trim,synth_cells,44777
 dge_trim,timed_endpoints,46478
-dge_trim,wire_length_um,513492
+dge_trim,wire_length_um,407943
