@@ -24,9 +24,16 @@ estimate_parasitics -placement
 # dma_clk is aimed at its latest register instead: its tree leaves one branch about 40 ps late,
 # which put the fetch pointers of a type buffer 39.7 ps after the mean against the port
 # registers' 30 ps window (run base-aim), and its 253 registers need few buffers to follow.
+# In the trimmed revision the routed clock wires take about 20 ps of the write clocks' lead
+# back: aimed 15 ps ahead on placement parasitics, they arrived 3.5 to 7.5 ps after the
+# register mean at SS on the routed database of run release-1.1 (3.9 and 3.7 ps after it in
+# run trim-t2b), where the base's arrived 13.5 to 14.2 ps ahead. The trimmed revision aims them
+# 35 ps ahead, so that about the base's routed lead remains; their write data then have about
+# as much time as in the base.
+set write_lead [expr {$::env(REVISION) eq "trim" ? 35 : 15}]
 source [file dirname [info script]]/clock_balance.tcl
 foreach {clock quantile} {clk_core 0.9 dma_clk 1.0 cfg_clk 0.9} {
-  clock_balance $clock $quantile 40 15 8 16
+  clock_balance $clock $quantile 40 $write_lead 8 16
 }
 
 # LEGALIZATION
