@@ -12,7 +12,8 @@ that leaves a strip along the east edge to the DMA engine.
 
 | base revision (`dge`) | trimmed revision (`dge_trim`) |
 |---|---|
-| ![Base layout](runs/release/layout.png) | ![Trimmed layout](runs/release/layout_trim.png) |
+| ![Base layout](runs/release-1.1/layout.png) | ![Trimmed layout](runs/release-1.1/layout_trim.png) |
+| ![Base units](runs/release-1.1/units.png) | ![Trimmed units](runs/release-1.1/units_trim.png) |
 
 The repository holds the RTL (`rtl/`), the testbench (`tb/`, and `tests/counter/` for the long
 counter run), the Python reference model and the Murphi models (`model/`), constraints by mode
@@ -22,47 +23,46 @@ counter run), the Python reference model and the Murphi models (`model/`), const
 
 ## Status
 
-Run release (run record release) is `make signoff THREADS=6 RECORD=--record` in a clean clone
-with an empty build folder, on commit 2024751 and the RTL of commit a446cdd. It built both
-revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks and
-compared the pins.
+Release 1.1 is commit 8e39683, built in run release-1.1 (run record release-1.1): one
+uninterrupted `make signoff THREADS=7 RECORD=--record` in a clean clone of that commit with an
+empty build folder and `signoff/pending` committed empty, on the RTL of commit a446cdd. It built
+both revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks and
+compared the pins (3 h 51 min). The commits after 8e39683 add the run records and the
+documentation, the pending row below, and one flow change for the trimmed revision that is not
+part of the release (see Since release 1.1).
 
 - **Base (`dge`): SIGNOFF PASS**, 28 checks passed and 6 not applicable, at every corner and
-  mode; `signoff run --release` on the same database then also gave SIGNOFF PASS (29 passed,
-  the record check included). Of the own checks, `clock_report`, `xcheck` and `scan-shift`
-  pass; `check_floorplan` passes 48 of 49 items and fails utilization (63.5% of the free core
-  against its 60%), which stays open in `signoff/pending`.
-- **Trimmed (`dge_trim`): SIGNOFF OPEN, not signed off.** 27 checks pass, frozen and
-  equivalence among them; setup at SS misses by 34.5 ps on 65 endpoints and slew by 1.1 ps on
-  2 pins, both listed in `signoff/pending`. `clock_report`, `xcheck` and `scan-shift` pass;
-  `check_floorplan` fails utilization (69.8% of the trimmed free core against 66.7%).
-  `signoff run --release` was not run on it, since its misses are open.
-- The pin comparison (`scripts/pin_compare.py`) passes on the two final DEFs (1,160 fixed pins
-  unchanged, 69 DMA pins in order and pitch on the new edge), and the hand-off views of both
-  revisions built and passed their checks. `make signoff` itself ends with an error, from the
-  own floorplan check's utilization item on both revisions.
+  mode; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed, the record
+  check included). The own checks `check_floorplan` (49 of 49 items), `clock_report` (21 of 21),
+  `xcheck` and `scan-shift` pass.
+- **Trimmed (`dge_trim`): SIGNOFF PASS**, 29 checks passed (frozen and equivalence among them);
+  `signoff run --release` gave SIGNOFF PASS (30 passed). `check_floorplan` (51 of 51), `xcheck`
+  and `scan-shift` pass. `clock_report` fails 4 of 21 items: the type buffers' write clocks
+  arrive 3.5 to 7.5 ps after the register mean at SS, against the own rule that a macro clock
+  arrives no later than the mean. This is listed in `signoff/pending` as a project row; sign-off's
+  own macro clock items and the hold into those pins pass.
+- The pin comparison passes (1,229 pins: 1,160 fixed pins unchanged, 69 DMA pins in order on the
+  new edge, shift 0.000 um). `make signoff` ended with status 2, from the trimmed revision's
+  `clock_report` alone. The hand-off views of both revisions built and passed their 27 checks.
+- The `signoff/pending` row was added after `make signoff`, in the clone and then in the
+  repository, and `signoff run --release` was run alone on the same build; nothing else changed.
 
-The ECO stage now routes the block again on the guides of its incremental global route. With new
-guides, the reroute had moved the repaired paths into the type buffers' write data by up to 32
-ps, which left the base 19.6 ps short (run closure-eco2); with the guides kept, the base's
-repaired +13.3 ps setup came out at +4.3 ps and its +8.0 ps hold at +1.6 ps.
-
-| target | specification | base, run release (sign-off) |
+| target | specification | base, run release-1.1 (sign-off) |
 |---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 941 ps | +4.3 ps; TT +177.4 ps, FF +269.3 ps; shift mode +33.0 ps at SS |
-| hold, func and shift | 0 at every corner | FF +1.6 ps, TT +8.5 ps, SS +12.9 ps (shift +1.6, +8.5, +12.6 ps) |
-| clock slew (TT) | at most 60 ps | 48.6 ps |
+| clk_core setup, func, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 941 ps | +4.7 ps; TT +178.5 ps, FF +264.6 ps; shift mode +22.2 ps at SS |
+| hold, func and shift | 0 at every corner | FF +5.0 ps, TT +13.0 ps, SS +18.9 ps (the same in shift mode) |
+| clock slew (TT) | at most 60 ps | 40.7 ps |
 | data slew, capacitance | Liberty's limits | met (13 of 13 items) |
-| port registers, macro clocks | within 30 ps of the mean; macros early and gated | sign-off's port skew: clk_core 13.9 ps, dma_clk 11.6 ps at SS; `scripts/clock_report.tcl` 21 of 21 items |
-| clock insertion and skew | not specified | clk_core 368.3 ps mean at SS, skew 51.1 ps |
+| port registers, macro clocks | within 30 ps of the mean; macros early and gated | sign-off's port skew: clk_core 17.0 ps, dma_clk 10.4 ps at SS; `scripts/clock_report.tcl` 21 of 21 items (write clocks 13.5 to 14.2 ps ahead of the mean) |
+| clock insertion and skew | not specified | clk_core 369.0 ps mean at SS, skew 44.1 ps |
 | throughput | one digest per core cycle | 1,000 digests per 1,000 cycles (bench, test=workload) |
-| instances | about 48,000 | 61,627 with taps and macros, 46,054 without buffers (8,772 hold, 3,171 repair, 1,820 tree, 1,810 balancing) |
+| instances | about 48,000 | 55,097 with taps and macros, 46,063 without buffers (3,092 hold buffers and input delay cells, 3,302 repair, 1,858 tree, 782 balancing) |
 | outline and die area | 2:1 L, notch 30% x 40%, bounding box at most 20,613 um2 | 203.04 x 101.52 um (20,612.6 um2), notch 60.91 x 40.50 um |
-| utilization | 50% at the start | 50.0% at the floorplan; 59.8% in sign-off's count; 63.5% of the free core in `check_floorplan`, above its 60% |
-| static IR drop | 3% per rail | VDD 1.06% (7.44 mV), VSS 0.95% (6.62 mV) |
-| power | not specified | 39.94 mW in the workload at TT, 20.93 mW of it the macros (an estimate) |
-| DRC, LVS | clean | DRC 0 (the kit's KLayout deck, 258 rules), LVS 7 of 7, router 0 |
-| pin edges, macro row, chains, layers | as specified | `scripts/check_floorplan.tcl` 48 of 49 items (utilization fails); scan shift passes on all ten chains |
+| utilization | 50% at the start | 50.0% at the floorplan; 56.4% in sign-off's count; 59.1% of the 15,245 um2 free core in `check_floorplan` (limit 60%) |
+| static IR drop | 3% per rail | VDD 0.94%, VSS 0.96% (6.71 mV) |
+| power | not specified | 39.14 mW in the workload at TT, 20.93 mW of it the macros (an estimate) |
+| DRC, LVS | clean | DRC 0 (the kit's KLayout deck on 47 windows), LVS 7 of 7, router 0 |
+| pin edges, macro row, chains, layers | as specified | `scripts/check_floorplan.tcl` 49 of 49 items; scan shift passes on all ten chains |
 
 Timing is sign-off's, on its own extraction of the routed layout. Figures that touch the macros
 rest on their typical-only view and are estimates. The filter has four banks (512 entries) and
@@ -71,87 +71,63 @@ that four banks come nearest the planned instance count (run record trial-synthe
 
 ### Trimmed revision
 
-| target | specification | trimmed, run release |
+| target | specification | trimmed, run release-1.1 (sign-off) |
 |---|---|---|
-| outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um; 55.9% at the start with taps |
-| netlist | the base's scanned netlist, frozen | placed and routed from it; frozen and equivalence checks pass |
-| setup at SS, hold at FF | 941 ps, 0 | -34.5 ps on 65 endpoints (1,023 ps in all) and +5.3 ps (sign-off); the ECO had repaired setup to +12.6 ps before its reroute |
-| slew | Liberty's 320 ps | 2 pins at 321.1 and 320.1 ps at SS (sign-off) |
-| routing | clean | 0 router violations, 513,492 um of wire; 40.3% of the tracks at global route (base 29.6%) |
-| frozen netlist, equivalence, DRC, LVS | as the base | pass (sign-off) |
-| clocks, IR drop, power | as the base | clock slew 55.5 ps, port skew 22.1 ps; VDD 0.99%, VSS 0.97%; 40.69 mW (sign-off) |
-| pins | north and west unchanged, DMA pins in order and pitch on the new edge | `scripts/pin_compare.py` passes on both final DEFs |
-| utilization | 55.6% at the start | 69.8% of the 13,720 um2 free core in `check_floorplan`, above its 66.7% |
+| outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um; 56.0% at the start with taps |
+| netlist | the base's scanned netlist, frozen | placed and routed from it (8,464 cells added, 1,746 removed, 239 resized); frozen and equivalence pass |
+| setup at SS, hold | 941 ps, 0 | +4.3 ps (TT +216.8, FF +293.6; shift +59.6 ps); hold FF +2.2, TT +11.7, SS +18.7 ps |
+| slew, capacitance | Liberty's limits | met |
+| routing | clean | 0 router violations, 407,943 um of wire; 31.78% of the tracks at global route (release 1.0: 40.3%) |
+| DRC, LVS | clean | DRC 0 on 40 windows, LVS 7 of 7 |
+| clocks, IR drop, power | as the base | clock slew 41.5 ps, port skew 16.8 ps, clk_core mean 346.8 ps (skew 42.3 ps); VDD 1.03%, VSS 1.12% (7.84 mV); 38.32 mW |
+| instances | about 48,000 | 54,189 with taps and macros, 46,171 without buffers |
+| pins | north and west unchanged, DMA pins in order and pitch on the new edge | `scripts/pin_compare.py` passes |
+| utilization | 55.6% at the start | 64.4% of the 13,720 um2 free core in `check_floorplan` (limit 66.7%) |
+| macro clocks (own rule) | no later than the register mean | fails: write clocks 3.5 to 7.5 ps after the mean at SS (7.1 to 10.5 ps ahead at FF) |
 
 ### RTL freeze
 
 The RTL is frozen at commit a446cdd and has not changed since. An RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
-### Closed since the first pass
+## Release notes
 
-- The flow and sign-off agree: the flow now extracts with the cut resistances that sign-off
-  uses, reads the SPEF for each corner and times the clock gates as sign-off does (run record
-  correlation).
-- Shift-mode hold from the scan inputs (-77.4 ps) is repaired before routing.
-- Data slew (up to 372 ps) and clock slew (62.2 ps at TT) meet their limits.
-- The ECO stage is in the chain, routes on the kept guides and ends with 0 router violations
-  and a clean DRC; the base's setup and hold misses are closed (run record release).
-- The drop counter's bit-22 mutant is caught by the flush counter bench (control mutants 20 of
-  20 in `make signoff`).
+### Release 1.1 (commit 8e39683) against release 1.0 (commit d0b9356)
 
-### Since release 1.0
+- The trimmed revision is signed off (SIGNOFF PASS; release 1.0: setup -34.5 ps on 65
+  endpoints, slew 1.1 ps over on 2 pins). Its floorplan puts the type buffers at the east end
+  of the macro row, next to the record queue and the DMA pins (run record trim-floorplan):
+  setup at global route before the ECO is -10.2 ps (release 1.0: -249.8 ps), with 31.78% of the
+  tracks (40.3%).
+- `check_floorplan` passes on both revisions (59.1% and 64.4%; release 1.0: 63.5% and 69.8%,
+  failing). Hold buffers and input delay cells fell from 8,772 to 3,092 in the base, and
+  balancing buffers from 1,810 to 782: scan chains are stitched by clock gate first, each input
+  has one or two delay cells in front of its port buffer, and the clock tree is built with
+  insertion delay and the macros' clock gates hung on it afterwards (run record hold-buffers).
+- The type buffers' write clocks are aimed from their launching registers; clock balancing
+  splits groups of clock pins more than 30 um apart and aims `dma_clk` at its latest register.
+- The ECO repairs slew a fifth below the limit, and hold repair keeps setup slack. The reroute
+  moved setup by 8.5 ps in the base and 10.8 ps in the trimmed revision (release 1.0: 9 and
+  47 ps).
+- Base: setup +4.7 ps (+4.3), hold +5.0 ps (+1.6), clock slew 40.7 ps (48.6), 39.14 mW
+  (39.94), 55,097 instances (61,627).
+- New in the trimmed revision: the own clock check fails on the write clocks (above). New
+  pictures of each unit's cells (`make unit-image`).
 
-The flow has changed since release 1.0. No complete `make signoff` has run with it yet, so the
-figures above remain those of release 1.0. Two runs took the new flow to GDS in builds of their
-own and ran part of sign-off (slack, clocks, electrical, routing, LVS, and for the trimmed
-revision frozen and equivalence); their figures are below (run records hold-buffers and
-trim-floorplan).
+### Release 1.0
 
-- Scan chains are stitched by clock gate first and by location second, one or two delay cells
-  sit in front of each input's port buffer, and the clock tree is built with insertion delay and
-  the macros' clock gates hung on it afterwards. Hold buffers at cts fell from 7,481 to 1,217
-  (with 1,094 input delay cells) and balancing buffers from 1,810 to 702.
-- The type buffers' write clocks are aimed from their latest launching register, capped at
-  15 ps ahead of the register mean. Hold repair at every stage keeps setup slack.
-- The trimmed revision moves the type buffers to the east end of the macro row.
-- The ECO repairs slew a fifth below the limit.
-- `make unit-image` draws a placement with each unit's cells in their own colour.
+Release 1.0 is commit d0b9356 (flow of commit 2024751, run release). It signed off the base
+only; the trimmed revision missed setup and slew, and `check_floorplan` failed utilization on
+both (run record release).
 
-| item | base, run base-aim | trimmed, run trim-t2b | release 1.0 (base / trimmed) |
-|---|---|---|---|
-| setup at SS, func (sign-off) | -24.6 ps on 2 endpoints, one bit of the type buffers' write data | met (+6.7 ps in the flow) | +4.3 / -34.5 ps |
-| hold at FF (sign-off) | met (+1.8 ps in the flow) | met (+5.3 ps in the flow) | +1.6 / +5.3 ps |
-| slew and capacitance (sign-off) | met | met | met / 2 pins over |
-| clock slew at TT (sign-off) | 143.3 ps on 8 `dma_clk` pins against 60 | 80.9 ps on 14 clk_core pins against 60 | 48.6 / 55.5 ps |
-| instances, without buffers | 55,088, 46,071 | 54,307, 46,166 | 61,627, 46,054 / not counted |
-| `check_floorplan` utilization | 59.1% of 60% (pass, 49 items) | 64.5% of 66.7% (pass, 51 items) | 63.5% / 69.8% (fail) |
-| `clock_report` | 20 of 21: `dma_clk` port registers to +39.7 ps | 18 of 21: two write clocks 3.9 ps after the mean, north port registers to +39.1 ps | 21 of 21 / pass |
-| route, ECO, finish | 2,889, 3,614, 538 s at 7 threads | 3,083, 3,660, 540 s at 7 threads | 4,184, 5,146, 711 s / 6,296, 6,336, 712 s at 6 threads |
+### Since release 1.1
 
-The clock slew misses, the base's late `dma_clk` branch and the trimmed revision's late north
-port registers each came from one balancing buffer that drove clock pins far apart (a reset
-synchronizer at the west edge with registers 100 um east in the base, ingress registers across
-116 um in the trimmed revision). The balancing now splits such groups at 30 um and aims
-`dma_clk` at its latest register, which no routed run has checked yet.
-
-## Release 1.0
-
-Release 1.0 is commit d0b9356. The flow of commit 2024751 built both revisions in run release from a clean
-checkout (`make signoff THREADS=6`); the later commits change only the run records, the
-documentation and `signoff/pending`, whose rows now match what that run's sign-off read (the
-clone's copy had the same two rows taken out before its sign-off runs, see the run record).
-
-- Base (`dge`): signed off. SIGNOFF PASS from `make signoff` and from `signoff run --release`.
-  Use this revision unless the DMA engine's strip is approved.
-- Trimmed (`dge_trim`): **not signed off** (SIGNOFF OPEN). It misses setup at SS by 34.5 ps into
-  the type buffers' write data and slew by 1.1 ps on 2 pins; both are open items, not waivers.
-  It ships as the best routed database of the flow, for planning the DMA engine's strip.
-- Hand-off views: `make views REVISION=base` and `REVISION=trim` after `make signoff`, as
-  described in the integration notes. They are build outputs, not part of the repository.
-- Estimates: every figure that touches the macros rests on their typical-only view.
-- Open: the own floorplan check's utilization limit on both revisions, and the other items
-  below.
+Commit 4142b48 aims the trimmed revision's write clocks 35 ps ahead of their launching
+registers in place of 15, for the 18.5 to 22.5 ps of lead that its routed clock wires took back
+in runs trim-t2b and release-1.1. It is the third attempt at the write-clock item, and it was
+not in the release. A `make signoff` of that commit was started in a clean clone (run
+release-1.1b, 7 threads); whether it ended, and with what, is recorded in the runs table. Until
+a complete run of a later commit passes, release 1.1 is commit 8e39683.
 
 ## Tools
 
