@@ -238,3 +238,21 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (router)
      - 54,307 instances, 46,166 without buffers; 64.5% of the trimmed free core
      - trim-floorplan.rst
+   * - release-1.1
+     - make signoff of commit 8e39683 at 7 threads, both revisions, sign-off and --release
+     - base +4.7 ps, trimmed +4.3 ps (sign-off, func)
+     - 0
+     - base +5.0 ps, trimmed +2.2 ps (sign-off)
+     - 0 (29.55% and 31.78% of tracks)
+     - 0 (kit deck and router)
+     - 55,097 and 54,189 instances; 59.1% and 64.4% of the free core
+     - release-1.1.rst
+   * - release-1.1b
+     - make signoff of commit 4142b48 at 7 threads (trimmed write clocks aimed 35 ps ahead)
+     - base SIGNOFF PASS; trimmed -0.7 ps on 1 endpoint, ingress to merge (sign-off FAIL)
+     - -0.7 ps (trimmed)
+     - not read
+     - not read
+     - not read
+     - not read; clock_report 21 of 21 on both revisions; no run record written
+     - README, Since release 1.1

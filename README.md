@@ -125,9 +125,13 @@ both (run record release).
 Commit 4142b48 aims the trimmed revision's write clocks 35 ps ahead of their launching
 registers in place of 15, for the 18.5 to 22.5 ps of lead that its routed clock wires took back
 in runs trim-t2b and release-1.1. It is the third attempt at the write-clock item, and it was
-not in the release. A `make signoff` of that commit was started in a clean clone (run
-release-1.1b, 7 threads); whether it ended, and with what, is recorded in the runs table. Until
-a complete run of a later commit passes, release 1.1 is commit 8e39683.
+not in the release. A `make signoff THREADS=7` of that commit in a clean clone (run
+release-1.1b, 15:36 to 17:33 UTC on 2026-12-22) gave SIGNOFF PASS for the base (28 passed) and
+`clock_report` 21 of 21 on both revisions, but SIGNOFF FAIL for the trimmed revision: setup at SS
+misses by 0.7 ps on 1 of 23,124 endpoints (`g_ingress[1].ingress.head_full_reg` to
+`merge.merge_field[69]_reg/D`, not a write path). Its run record, release sign-off and views
+were not made. Release 1.1 therefore stays commit 8e39683; the flow at main carries the 35 ps
+aim, whose trimmed revision does not sign off yet (open item).
 
 ## Tools
 
