@@ -198,25 +198,22 @@ run release's final databases were built in its build folder (`make views REVISI
 
 ## Open items
 
-- Release 1.0's own floorplan check failed utilization on both revisions (listed in
-  `signoff/pending`). With the new flow both pass (59.1% and 64.5%, runs base-aim and
-  trim-t2b); the rows stay until a complete run of the released commit confirms it.
-- Release 1.0's trimmed revision missed setup at SS by 34.5 ps and slew by 1.1 ps on 2 pins
-  (listed in `signoff/pending`). Run trim-t2b met both in sign-off.
-- The base with the new flow misses setup by 24.6 ps on one bit of the write data after the
-  ECO's reroute (run base-aim): the span from the record queue in the south-east to the write
-  channels is still long in the base. Moving the base's type buffers east as in the trimmed
-  floorplan has not been tried.
-- In the trimmed revision two write clocks arrive 3.9 ps after the register mean in the own
-  clock check (run trim-t2b), where they were aimed 15 ps ahead on placement parasitics.
-- The clock slew misses of runs base-aim and trim-t2b (143.3 and 80.9 ps against 60 ps at TT)
-  and their late port registers wait for a routed run of the split balancing groups.
-- No lockup latch is added where a scan chain passes from one clock gate's branch to another
-  (267 hops); hold repair covers them.
+- The trimmed revision's write clocks arrive 3.5 to 7.5 ps after the register mean at SS in
+  release 1.1 (`signoff/pending`, row `clock_report-trim/macro_early`). The third attempt (35 ps
+  aim, run release-1.1b) meets the own rule but leaves setup 0.7 ps short on one ingress-to-merge
+  endpoint; main carries it, and it is not signed off.
+- The trimmed configuration lacks the flush counter bench, so control mutant 110 (a drop
+  counter's bit 22) survives there (95.0%); the base kills all 20.
+- No lockup latch is added where a scan chain passes from one clock gate's branch to another;
+  hold repair covers those hops.
+- 518 hold buffers in the trimmed revision's final database are not traced to the stages'
+  RSZ-0032 lines.
 - A placement region for the record queue stops the global placer (GPL-0305), so the queue's
   place follows from the macros' (run record trim-floorplan).
-- The integration notes give the release run's sign-off figures for power, IR drop and clock
-  arrival; their ideal-edge insertion table is from the views of run release.
+- The integration notes still give release 1.0's clock, power and IR figures and insertion
+  table; release 1.1's are in the README and the run record release-1.1.
 - One mutant survives in the draw: it inverts a constant slot of the CRC-40 term tree, which
   flips signature bit 30 for every digest; the signature is only compared with other
   signatures, so no output can show it.
+- The Use section's stage times are release 1.0's (6 threads); release 1.1 took 3 h 51 min for
+  `make signoff THREADS=7`.
