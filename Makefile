@@ -1,9 +1,10 @@
 # REVISIONS
 # The base revision is built from the RTL. The trimmed revision (REVISION=trim) starts from the
 # base's scanned netlist, written at global placement, and runs the same stage scripts with its
-# own outline.
+# own outline. The eight-bank level (REVISION=8bank) is synthesized from its own design file.
 REVISION ?= base
 BASE_BUILD := build/dge
+DESIGN_JSON := design.json
 ifeq ($(REVISION),trim)
 LEVEL := dge_trim
 BUILD ?= build/dge_trim
@@ -14,8 +15,14 @@ LEVEL := dge
 BUILD ?= $(BASE_BUILD)
 START_NETLIST := $(BUILD)/synth/dge.v
 START_INPUTS :=
+else ifeq ($(REVISION),8bank)
+LEVEL := dge_8bank
+BUILD ?= build/dge_8bank
+START_NETLIST := $(BUILD)/synth/dge.v
+START_INPUTS :=
+DESIGN_JSON := design_8bank.json
 else
-$(error REVISION must be base or trim)
+$(error REVISION must be base, trim or 8bank)
 endif
 CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 4
@@ -29,7 +36,7 @@ STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(REVISION) TH
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh checkout with new
 # file dates reruns nothing that the cached build already holds.
 STAMPS := $(BUILD)/stamps
-SYNTH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/synth design.json flow/synth.tcl $(wildcard rtl/*.sv))
+SYNTH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/synth $(DESIGN_JSON) flow/synth.tcl $(wildcard rtl/*.sv))
 FLOORPLAN_STAMP := $(shell scripts/stamp.sh $(STAMPS)/floorplan flow/setup.tcl flow/floorplan.tcl \
 	flow/pdn.tcl flow/scan_insert.tcl $(START_INPUTS))
 GLOBAL_STAMP := $(shell scripts/stamp.sh $(STAMPS)/global flow/setup.tcl flow/global.tcl \
@@ -57,7 +64,7 @@ synth: $(BUILD)/synth/dge.v
 $(BUILD)/synth/dge.v: $(SYNTH_STAMP)
 	mkdir -p $(BUILD)/synth
 	$(TIME) -o $(BUILD)/synth/time.txt -f "synth: %e s" \
-		env BUILD=$(BUILD) THREADS=$(THREADS) TMPDIR=/tmp \
+		env BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) THREADS=$(THREADS) TMPDIR=/tmp \
 		yosys -c flow/synth.tcl -l $(BUILD)/synth/synth.log > /dev/null \
 		|| { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
 	cat $(BUILD)/synth/time.txt

@@ -5,10 +5,19 @@ set out $::env(BUILD)/synth
 file mkdir $out
 
 # DESIGN FILES
-set channel [open design.json]
+# A derivative level names its own design file, which may add defines.
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
+
+set define_args {}
+if {[dict exists $design defines]} {
+    dict for {name value} [dict get $design defines] {
+        lappend define_args -D $name=$value
+    }
+}
 
 # LIBRARIES
 # Mapping uses the SS corner. Flops come from LVT alone, logic from LVT and SLVT.
@@ -38,7 +47,7 @@ foreach pattern $dont_use {
 
 # ELABORATION
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-read_slang --threads $threads --top $top --keep-hierarchy \
+read_slang --threads $threads --top $top --keep-hierarchy {*}$define_args \
     --blackboxed-module fakeregfile_128x64 {*}[dict get $design files]
 hierarchy -check -top $top
 

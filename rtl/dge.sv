@@ -1,6 +1,12 @@
 // Bocaccio-DGE packet digest engine, top level.
+
+// The eight-bank level gives its bank count through its own design file.
+`ifndef DGE_FILTER_BANKS
+`define DGE_FILTER_BANKS 4
+`endif
+
 module dge #(
-  parameter int FILTER_BANKS = 4
+  parameter int FILTER_BANKS = `DGE_FILTER_BANKS
 ) (
   input  logic         clk_core,
   input  logic         dma_clk,
