@@ -764,6 +764,236 @@ reach into the strip. The DMA pins must lie on each revision's own east edge bel
 the same order from south to north and at the same spacing. The script fails on any difference,
 on a missing file, on a PINS section that it cannot read and on a pin count that differs.
 
+Eight-bank level
+----------------
+
+The level ``dge_8bank`` has eight filter banks (1,024 entries, bank = index[9:7]) and twelve
+macros, eight banks and four type buffers. Function, clocks, ports, pin order and throughput are
+the base's. It is synthesized from its own design file and built in ``build/dge_8bank`` by the
+base's stage scripts with ``REVISION=8bank``. Only the outline's size and the macro row differ
+from the base, and both are derived here with the update loop's wire budget.
+
+Eight-bank outline
+~~~~~~~~~~~~~~~~~~
+
+The outline is derived as the base's (see Outline), from the level's first synthesis
+(``make REVISION=8bank synth``): 7,618.1 um2 of standard cells with 12,622 flops and 50,144 cells
+with the macros. This is 2% above the 7,469 um2 that trial synthesis gave for eight flat banks
+(run record trial-synthesis). ``flow/floorplan.tcl`` holds these figures, so a later synthesis
+does not move the outline. As in the base, H is snapped to the row pitch (0.54 um), the notch's x
+to the site (0.054 um) and its y to half a row (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Cell area after the scan swap, 7,618.1 + 12,622 x 0.0729 um2
+     - 8,538.2 um2
+   * - Free area at 50% utilization
+     - 17,076.5 um2
+   * - Macros, 12 x 8.36 x 33.6 um
+     - 3,370.8 um2
+   * - Core target
+     - 20,447.2 um2
+   * - Die width W and height H (W solved as 219.26 um, H of 203 rows)
+     - 219.24 um and 109.62 um
+   * - Notch (30% of W by 40% of H)
+     - 65.77 um wide, 43.74 um high, inner corner at (153.468, 65.880)
+   * - Core and free area
+     - 20,450.5 um2 and 17,079.8 um2, which the cell area fills to 49.99%
+   * - North edge west of the notch, east edge below it
+     - 153.5 um and 65.9 um
+   * - Die bounding box (``die_area_um2``)
+     - 219.24 x 109.62 um, 24,033.1 um2
+
+The die area goal of the level is its bounding box, 24,034 um2 rounded up. On the floorplan
+database the floorplan check reads 50.8% of the free area, with tie cells and taps.
+
+Pins keep the base's edges, order, layers and pitches, and each run is centred on its edge as in
+the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 14 36
+
+   * - Edge
+     - Pins
+     - Count
+     - Edge length
+     - Placement
+   * - North
+     - stage links
+     - 1,040
+     - 153.5 um
+     - 0.148 um available, placed at two M5 tracks (0.096 um) from x = 26.8 to 126.6 um
+   * - West
+     - register port, time base, clocks, resets, scan
+     - 118
+     - 109.6 um
+     - 0.93 um available, placed at 0.288 um on M4 from y = 46.8 to 87.7 um, ``clk_core`` at
+       54.8 um
+   * - East
+     - DMA link
+     - 69
+     - 65.9 um
+     - 0.95 um available, placed at 0.384 um on M4 from y = 19.7 to 45.8 um
+
+Eight-bank floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The update loop is the one described under Update loop. Its long arm runs from a bank's read clock
+through the read data, the compare in the bank's channel and the bank's hit bit to the verdict (the
+OR of the hit bits and the forwarding priority), and ends at the F2 hit register, from which the
+write enable closes the loop. Eight banks double the stretch of row that the hit bits cross, so the
+floorplan is drawn around that wire.
+
+.. list-table:: Macro row of the eight-bank floorplan (x in um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Span
+     - Channel centre
+   * - banks 0 and 1
+     - 1.08 to 25.80
+     - 13.44
+   * - banks 2 and 3
+     - 25.80 to 50.52
+     - 38.16
+   * - spine
+     - 50.52 to 58.52
+     - 54.52
+   * - banks 4 and 5
+     - 58.52 to 83.24
+     - 70.88
+   * - banks 6 and 7
+     - 83.24 to 107.96
+     - 95.60
+   * - type buffers 0 and 1
+     - 133.81 to 158.53
+     - 146.17
+   * - type buffers 2 and 3
+     - 158.53 to 183.25
+     - 170.89
+
+- Banks. The eight banks form four facing pairs from the west core edge, flush with the south
+  edge and in the base's orientations. Between the second and third pairs we leave a spine one
+  channel wide. It takes the verdict, the F1 and F2 digest registers and the write-enable decode,
+  about 145 flops (52.9 um2 as ``SDFHx1``) with the forwarding compares. The spine's 6 um between
+  the keep-outs hold 125 um2 at the placement density of 0.62. The spine lies level with the
+  banks' read-data and write-data pins, which take the lowest 19 um of each macro, so the
+  farthest hit bit runs 41.1 um along the row above M4 and passes the inner pair's channel, where
+  it can be buffered. With the verdict over the middle of a closed row, that bit would climb out
+  of its channel and run about 70 um.
+- Hash. In run release-1.1 the placer put the hash under the notch, at about x = 120 to 170 um,
+  some 100 um east of the four-bank row (its unit picture). Its F0 fields (signature, time, type,
+  window floor, row and the bank enables, about 80 bits) go to every bank slice. The same distance
+  east of this row, near x = 210 um, they would cross about 195 um to bank 0. We want the hash's CRC
+  stages over the spine, north of the marks, where the farthest slice is about 70 um away. The
+  floorplan cannot fix this, because a placement region stops the global placer (run record
+  trim-floorplan), so it rests on the pull of the eight slices' F0 loads. The unit picture at global
+  placement must show it. The hash's record delay registers may move east toward the record queue,
+  as the filter's record registers do.
+- Type buffers. Both pairs sit at the east end of the row, their end 36 um inside the east edge,
+  as in the trimmed floorplan. There they gave -12.1 ps at global route, against -29.8 ps beside
+  the banks (run record trim-floorplan). Their write channels at x = 146.2 and 170.9 um lie beside
+  the record queue, which takes the south-east under the notch (x = 153.5 to 218.2 um, up to
+  y = 64.8 um). Their read side and DMA transmit fill the 36 um between the last buffer and the
+  DMA pins. The 25.9 um between the banks and the buffers take the policer and the filter's record
+  registers. The row ends 1 um inside the limit of W - 35 um.
+- Packer band. The packer lies between the ingress rows and the hash and filter control, which now
+  puts it over the banks, where the base's placement took it east. Its partial blockage keeps the
+  base's edges, from 12 um over the macro row (y = 46.7 um) to 14 um under the north edge (y =
+  95.6 um), west of the notch. The 12 um hold one pair's two mark arrays, 512 ``SDFHx1`` flops
+  (186.6 um2), which need 12.2 um over the pair's 24.72 um at the placement density of 0.62. The two
+  slices' F1 registers (194 flops, 70.7 um2) and compares sit in the pair's channel, which holds
+  125 um2 at that density. The band therefore reaches neither a channel nor its mouth, where the F0
+  fields come down and the hit bits leave. The derivative's pairs are the base's, so the same edge
+  holds.
+
+Eight-bank loop budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+We take the long arm's cells from the gate chain under Filter loop at SS (upsized compare) and add
+one two-input OR level for eight hit bits instead of four. The OR2x2 takes 34 ps in the same
+chain (SS LVT Liberty, 2 fF, 5% derate). The banks' clocks are aimed 40 ps ahead of the
+registers' 90th percentile, and ``clk_core`` skew at sign-off was 44.1 ps at SS in run
+release-1.1, so the hit register can capture up to 4 ps earlier than the lead covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Long arm at SS, without wire
+     - ps
+   * - Macro read clock to read data
+     - 240
+   * - Compare at the bank slice
+     - 210
+   * - Bank select and forwarding priority
+     - 130
+   * - OR of eight hit bits, one more level
+     - 34
+   * - Write enable, ``SDFHx1`` setup, setup uncertainty
+     - 37, 19 and 28
+   * - Capture clock ahead of the banks' lead
+     - 4
+   * - Total
+     - 702
+   * - Left in 941 ps for wire and margin
+     - 239
+
+The four-bank layout gives the cost of wire that crosses between channels. In run base-chain (run
+record hold-buffers), one net from the record queue's last write-data gate (``AO21x2``) to four
+type-buffer pins in two channels 25 um apart had 51.9 fF and 109.9 ps of wire at SS on global-route
+parasitics. In run base-aim a ``BUFx3`` drove the same pins in 112.7 ps, and the wire added 16.3 ps.
+Such a net costs 110 to 130 ps. In the base's row the two bank channels lie 12.4 um either side of
+the row's centre (x = 13.44 and 38.16 um), so no hit bit there ran further along the row, and the
+estimate under Filter loop at SS allowed 59 ps for 55 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Wire in the loop
+     - Length
+     - Budget
+   * - Read data to the compare
+     - inside the bank's own channel, under 10 um
+     - 10 ps
+   * - Hit bit, outer channel to the spine
+     - 41.1 um, a ``BUFx4f`` in its own channel and one in the inner pair's
+     - 59 ps
+   * - Verdict, forwarding select and hit register
+     - inside the spine, under 8 um
+     - 10 ps
+   * - All wire
+     -
+     - 79 ps
+   * - Margin for detours, net derate and repair
+     -
+     - 160 ps
+
+- The margin is 58 ps below the base estimate's 218 ps. The extra OR level, the capture clock
+  and the two short wires that the base estimate left out account for it.
+- No net in the loop crosses from one channel to another unbuffered, since the 110 ps of run
+  base-chain would take two thirds of the margin. Each bank's hit bit is a net of its own, and
+  only hit bits leave the channels.
+- The write side ends at the banks' pins and is not part of the loop. The F2 entry (58 bits) and
+  the eight write enables have 941 - 80.7 (``SDFHx1`` clock to ``QN``, run base-chain) - 50
+  (macro setup) - 40 (clock lead) - 28 = 742 ps to reach the farthest bank 41.1 um from the spine.
+  Each bit gets a buffer per channel, so that no net is like run base-chain's. The F0 fields from
+  the hash have the same 742 ps over about 70 um.
+
+We ran ``make REVISION=8bank floorplan THREADS=4`` and the floorplan check on its database, which
+passes 49 of 51 items. The keep-out item fails on the cells that are not placed yet, and the scan
+chain item on the chain file that global placement writes. The base's floorplan database fails the
+keep-out and chain items too. Global placement was not run, so the hash's place, the spine's
+contents and the loop's timing are not measured, and every figure that touches the macros rests on
+their typical-only view and is an estimate.
+
 Verification
 ------------
 

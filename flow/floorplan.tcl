@@ -2,6 +2,10 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base trim 8bank}} {
+  utl::error FLW 5 "REVISION must be base, trim or 8bank, not $revision"
+}
 
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
@@ -13,6 +17,10 @@ proc snap {value pitch} {
 # Trial synthesis of the flat netlist with four filter banks gave 6,781.1 um2 of standard
 # cells with 11,203 flops, and the scan swap adds 0.0729 um2 a flop (DFFHQNx1 to SDFHx1).
 set cell_area [expr {6781.1 + 11203 * 0.0729}]
+# The eight-bank level is sized from its own synthesis: 7,618.1 um2 with 12,622 flops.
+if {$revision eq "8bank"} {
+  set cell_area [expr {7618.1 + 12622 * 0.0729}]
+}
 set macro_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] fakeregfile_128x64]]
 set macro_area [expr {$macro_count * 8.36 * 33.6}]
 set target_utilization 0.50
@@ -24,15 +32,16 @@ set width [expr {2 * $height}]
 set notch_x [snap [expr {0.7 * $width}] 0.054]
 set notch_y [snap [expr {0.6 * $height}] 0.27]
 utl::report "Outline [format %.3f $width] x [format %.3f $height] um, notch corner at ([format %.3f $notch_x], [format %.3f $notch_y])"
+if {$revision eq "8bank"} {
+  set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+  utl::report "Outline of the eight-bank level: [format %.1f $cell_area] um2 of cells and [format %.1f $macro_area] um2 of macros in a core of [format %.1f $core_area] um2,\
+ [format %.2f [expr {100 * $cell_area / ($core_area - $macro_area)}]]% of the free area, bounding box [format %.1f [expr {$width * $height}]] um2"
+}
 
 # TRIMMED EAST EDGE
 # The DMA engine takes a strip along the whole east edge below the notch. It removes a tenth
 # of the base's free area (core less macros), and the strip is rounded up to whole sites so
 # that never less is removed. The north edge and the notch's inner corner stay.
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-if {$revision ni {base trim}} {
-  utl::error FLW 5 "REVISION must be base or trim, not $revision"
-}
 set east_edge $width
 if {$revision eq "trim"} {
   set base_core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
@@ -67,7 +76,7 @@ set core_bottom [expr {double([$core_box yMin]) / $dbu}]
 # (the macros' write masks among them) gets a cell of its own next to it. The trimmed
 # revision's netlist has one tie cell a pin already, and a second repair would replace
 # every one of them under a new name, so it is left out there.
-if {$revision eq "base"} {
+if {$revision ne "trim"} {
   foreach master [lsort -unique [lmap inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match TIE* $name]} continue
@@ -92,11 +101,17 @@ set macro_width 8.36
 set macro_height 33.6
 # The trimmed revision moves the type buffers to the east end of the row, 36 um inside the new
 # edge, so that their write channels lie beside the record queue in the south-east and their
-# read side next to the DMA pins (run record trim-floorplan).
+# read side next to the DMA pins (run record trim-floorplan). The eight-bank level puts them
+# there too, and leaves a spine one channel wide between its second and third bank pairs for
+# the update loop's verdict and F1 and F2 registers. The outer channels' hit bits then reach
+# it over 41 um at the height of the data pins, against about 70 um to a verdict over the row.
 set x $core_left
 foreach {west east} [concat $banks $buffers] {
-  if {$revision eq "trim" && $west eq [lindex $buffers 0]} {
+  if {$revision in {trim 8bank} && $west eq [lindex $buffers 0]} {
     set x [snap [expr {$east_edge - 36.0 - 4 * $macro_width - 2 * $channel}] 0.054]
+  }
+  if {$revision eq "8bank" && $west eq [lindex $banks 4]} {
+    set x [expr {$x + $channel}]
   }
   place_macro -macro_name $west -location [list $x $core_bottom] -orientation MY
   set x [expr {$x + $macro_width + $channel}]
@@ -212,7 +227,7 @@ source [file dirname [info script]]/pdn.tcl
 
 # SCAN SWAP
 # The trimmed revision's netlist holds the base's scan flops and chains already.
-if {$revision eq "base"} {
+if {$revision ne "trim"} {
   source [file dirname [info script]]/scan_insert.tcl
   scan_swap
 }

@@ -13,10 +13,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # PORT BUFFERS
 # The trimmed revision's netlist has them from the base.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-if {$revision ni {base trim}} {
-  utl::error FLW 7 "REVISION must be base or trim, not $revision"
+if {$revision ni {base trim 8bank}} {
+  utl::error FLW 7 "REVISION must be base, trim or 8bank, not $revision"
 }
-if {$revision eq "base"} {
+if {$revision ne "trim"} {
   buffer_ports
 }
 
@@ -35,7 +35,7 @@ report_worst_slack -max
 # The base saves its stitched netlist here, before clock tree and repair, as the trimmed
 # revision's start. The trimmed revision keeps the base's chains and their order, and takes
 # a copy of its chain file for the own checks.
-if {$revision eq "base"} {
+if {$revision ne "trim"} {
   source [file dirname [info script]]/scan_insert.tcl
   scan_stitch $::env(BUILD)/global/scan_chains.txt
   write_verilog -remove_cells TAPCELL_ASAP7_75t_L $::env(BUILD)/global/dge_scan.v

@@ -93,6 +93,9 @@ set expected [list {0 0} [list $width 0] [list $width $notch_y] [list $notch_x $
   [list $notch_x $height] [list 0 $height]]
 if {$revision eq "trim"} {
   set matched [expr {[llength $die] == 6 && $width < $base_width - 0.01 && $width > $notch_x + 0.06}]
+} elseif {$revision eq "8bank"} {
+  # 219.24 x 109.62 um from the level's own synthesis
+  set matched [expr {[llength $die] == 6 && abs($width - $base_width) < 0.01 && abs($height - 109.62) < 0.01}]
 } else {
   set matched [expr {$revision eq "base" && [llength $die] == 6 && abs($width - $base_width) < 0.01}]
 }
@@ -226,6 +229,19 @@ verdict macro_east [expr {$previous_right < $width - 35.0}] \
 if {$revision eq "trim"} {
   verdict buffer_row [expr {abs($previous_right - ($width - 36.0)) < 0.1}] \
     "row ends at [format %.2f $previous_right] um, the trimmed floorplan puts its end at [format %.2f [expr {$width - 36.0}]] um"
+}
+
+# The eight-bank level ends its row like the trimmed revision and keeps a spine one channel
+# wide between its second and third bank pairs.
+if {$revision eq "8bank"} {
+  verdict buffer_row [expr {abs($previous_right - ($width - 36.0)) < 0.1}] \
+    "row ends at [format %.2f $previous_right] um, the eight-bank floorplan puts its end at [format %.2f [expr {$width - 36.0}]] um"
+  set spine -1.0
+  if {$bank_count == 8} {
+    set spine [expr {[microns [[[lindex $macros 4] getBBox] xMin]] - [microns [[[lindex $macros 3] getBBox] xMax]]}]
+  }
+  verdict bank_spine [expr {$spine >= 7.5 && $spine <= 8.5}] \
+    "[format %.2f $spine] um between the fourth and fifth banks (one channel, 7.5 to 8.5 um)"
 }
 
 # KEEP-OUTS
