@@ -56,7 +56,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci model
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -273,7 +273,8 @@ scan-shift-fault:
 
 # SIGN-OFF
 # The sign-off command judges a level's final database and GDS, and the project's own checks
-# follow on the same build. Every check runs, and the target fails if any of them failed.
+# and the hand-off views follow on the same build. Every check runs, and the target fails if
+# any of them failed.
 OWN_CHECKS := check-floorplan clock-report xcheck scan-shift
 
 # RECORD=--record writes the run's figures to runs/signoff.csv, which the record check holds
@@ -286,6 +287,7 @@ level-signoff: $(BUILD)/final.gds
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check STAGE=final || { echo "$$check failed"; status=1; }; \
 	done; \
+	$(MAKE) views || { echo "views failed"; status=1; }; \
 	exit $$status
 
 # Both revisions. The trimmed revision starts from the base's global placement, and from there
@@ -313,8 +315,35 @@ ci-flow: check-floorplan check-floorplan-fault early
 ci:
 	signoff run -j $(THREADS) signoff/dge.toml -D counter_flush_drops=64 \
 		--only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) xcheck xcheck-fault
+	$(MAKE) xcheck xcheck-fault hash-bench
+	$(MAKE) -j 2 ci-base ci-8bank
+
+ci-base:
 	$(MAKE) REVISION=base ci-flow
+
+# The eight-bank level's bench runs at its own bank count, and its flow stops at global
+# placement too.
+ci-8bank:
+	signoff run -j $(THREADS) signoff/dge_8bank.toml --only lock,design,bench --out build/signoff/ci-8bank
+	$(MAKE) REVISION=8bank check-floorplan early
+
+# HASH BENCH
+# The hash's own bench, outside the sign-off command, whose mutants never reach a bench of a
+# unit. Its fault entry in the sign-off configurations plants the CRC-40 constant-slot fault.
+# The kit's clock gate model needs the primitives in the INVBUF file. The recipe is not echoed,
+# so that only the bench prints its verdict.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+hash-bench:
+	@rm -rf $(BUILD)/hash-bench
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dge_hash_tb \
+		-Mdir $(BUILD)/hash-bench tests/hash/dge_hash_tb.sv rtl/dge_clock_gate.sv rtl/dge_hash.sv \
+		$(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) \
+		$(wildcard $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_*.v) > $(BUILD)/hash-bench.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/hash-bench.log; exit 1; }
+	@$(BUILD)/hash-bench/Vdge_hash_tb > $(BUILD)/hash-bench/run.log 2>&1; \
+		status=$$?; grep "^BENCH" $(BUILD)/hash-bench/run.log | tail -n 3; \
+		test $$status -eq 0 && grep -q "^BENCH PASS$$" $(BUILD)/hash-bench/run.log \
+		&& ! grep -q "BENCH FAIL" $(BUILD)/hash-bench/run.log
 
 # MODELS
 model:

@@ -47,4 +47,9 @@ done
 status=0
 env BUILD="$build" PART=check $openroad flow/views.tcl > "$run/check.log" 2>&1 || status=1
 cat "$run/check.log"
+
+# SIZES
+for file in "$views"/*; do
+  echo "view $(basename "$file") $(wc -c < "$file") bytes"
+done
 exit $status

@@ -76,6 +76,22 @@ top = "dge_counter_tb"
 files = ["tb/dge_tb_pkg.sv", "tests/counter/dge_counter_tb.sv"]
 plusargs = ["+flush_drops=$counter_flush_drops"]
 
+# HASH BENCH
+# The signature is only compared with other signatures, so a fault that flips one signature bit
+# in every digest shows at no port of the block. This bench drives dge_hash alone and checks its
+# index and signature against typed-in CRC results. Signoff plants its mutants only in a
+# flattened copy of dge, which this bench never instantiates, so `make hash-bench` runs it on
+# its own as well, and the fault below plants the surviving CRC-40 constant-slot mutant in the
+# RTL and must make that target fail.
+[[extra_bench]]
+top = "dge_hash_tb"
+files = ["tests/hash/dge_hash_tb.sv"]
+
+[[fault]]
+patch = "tests/faults/crc40_constant.patch"
+command = "make hash-bench"
+says = "BENCH FAIL"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dge_reg_port"

@@ -72,6 +72,34 @@ scheme = "qualified"
 from = ["command_address[*]_reg", "command_data[*]_reg", "command_write_reg", "regs.g_type[0].enable_register.d_reg"]
 reason = "the register command is held while the request is high, and the core acts on it only after the synchronized request; one data bit takes the name of the register input it feeds"
 
+# FLUSH COUNTER BENCH
+# A drop counter's bit 22 is set only after 2^22 events, and the buckets pass at most one record
+# in four core cycles, so this run takes about 16.8 million core cycles. Only the coverage and
+# mutants checks run it, and -D counter_flush_drops=N shortens it.
+[vars]
+counter_flush_drops = 4194368        # 2^22 + 64
+
+[[extra_bench]]
+top = "dge_counter_tb"
+files = ["tb/dge_tb_pkg.sv", "tests/counter/dge_counter_tb.sv"]
+plusargs = ["+flush_drops=$counter_flush_drops"]
+
+# HASH BENCH
+# The signature is only compared with other signatures, so a fault that flips one signature bit
+# in every digest shows at no port of the block. This bench drives dge_hash alone and checks its
+# index and signature against typed-in CRC results. Signoff plants its mutants only in a
+# flattened copy of dge, which this bench never instantiates, so `make hash-bench` runs it on
+# its own as well, and the fault below plants the surviving CRC-40 constant-slot mutant in the
+# RTL and must make that target fail.
+[[extra_bench]]
+top = "dge_hash_tb"
+files = ["tests/hash/dge_hash_tb.sv"]
+
+[[fault]]
+patch = "tests/faults/crc40_constant.patch"
+command = "make hash-bench"
+says = "BENCH FAIL"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dge_reg_port"
