@@ -56,7 +56,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -260,7 +260,7 @@ NETLIST ?= $(BUILD)/final.v
 CHAINS ?= $(BUILD)/global/scan_chains.txt
 
 xcheck:
-	scripts/xcheck.sh
+	env DESIGN_JSON=$(DESIGN_JSON) OUT=build/gate/xcheck-$(LEVEL) scripts/xcheck.sh
 
 xcheck-fault:
 	tests/xcheck/reset_fault.sh
@@ -304,6 +304,10 @@ signoff-base:
 
 signoff-trim:
 	$(MAKE) REVISION=trim level-signoff
+
+# The eight-bank level is built and signed off on its own, and make signoff leaves it out.
+signoff-8bank:
+	$(MAKE) REVISION=8bank level-signoff
 
 # CONTINUOUS INTEGRATION
 # The trimmed revision's constraints are held to the limits on its start netlist.

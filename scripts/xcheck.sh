@@ -23,8 +23,12 @@ sequential=$(ls "$cells"/asap7sc7p5t_SEQ_RVT_*.v 2> /dev/null | head -n 1)
 primitives=$(ls "$cells"/asap7sc7p5t_INVBUF_RVT_*.v 2> /dev/null | head -n 1)
 [ -f "$sequential" ] && [ -f "$primitives" ] || fail "no ASAP7 cell models under $cells"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json cannot be read"
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design cannot be read"
+defines=$(python3 -c 'import json, sys
+for name, value in json.load(open(sys.argv[1])).get("defines", {}).items(): print(f"-D{name}={value}")' "$design") \
+    || fail "$design cannot be read"
 sources=()
 for file in $rtl; do
     [ -f "$RTL_ROOT/$file" ] || fail "missing $RTL_ROOT/$file"
@@ -33,7 +37,7 @@ done
 
 # BUILD
 mkdir -p "$OUT"
-iverilog -g2012 -s dge_xcheck_tb -o "$OUT/xcheck.vvp" tests/xcheck/dge_xcheck_tb.sv "${sources[@]}" \
+iverilog -g2012 $defines -s dge_xcheck_tb -o "$OUT/xcheck.vvp" tests/xcheck/dge_xcheck_tb.sv "${sources[@]}" \
     sim/fakeregfile_128x64.sv "$sequential" "$primitives" > "$OUT/compile.log" 2>&1 \
     || { grep -v sorry "$OUT/compile.log" | tail -n 20; fail "iverilog failed"; }
 
