@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Each row below is a fault shown by such a case, with the fix now in the specification and
 the testbench run or flow run that covers it. Rows R1 to R9 come from the first review, rows S1 to
-S4 from a second review of the plan, rows N1 to N6 from fixing the interface, and rows F1 to F4
-from a review of the trimmed floorplan and of the clock and hold changes that came with it.
+S4 from a second review of the plan, rows N1 to N6 from fixing the interface, rows F1 to F4
+from a review of the trimmed floorplan and of the clock and hold changes that came with it, and
+rows E1 to E9 from a review of the eight-bank level's outline, floorplan and loop budget (section
+Eight-bank level of the specification), which read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +194,68 @@ from a review of the trimmed floorplan and of the clock and hold changes that ca
      - minor
      - Figures and reasoning corrected in the plan.
      - the plan
+   * - E1
+     - The plan gives the eight-bank level no trimmed revision: with the DMA engine's strip
+       (26.84 um at a tenth of the free area) the type buffers would end flush against bank 7, or
+       leave 8.1 um for their read side and the DMA transmit.
+     - serious
+     - No fix in this level. ``dge_8bank`` is a derivative with one outline; the two released
+       revisions stay the four-bank ``dge`` and ``dge_trim``. A trimmed eight-bank outline needs
+       its own row and strip, derived as the four-bank one was, if the chip takes this level.
+     - README, Eight-bank derivative (listed as open)
+   * - E2
+     - The 12 um between the macro row and the packer band hold 183.9 um2 at a density of 0.62,
+       less than one pair's 512 mark flops (186.6 um2) before the lookup and clear logic, so the
+       band's cap pushes overflow toward the channel mouths.
+     - moderate
+     - Not changed before the first placement. At global placement the filter fills the channels
+       and the band above them, and no packer cell sits in a channel (unit picture).
+     - run 8bank-global; global route congestion of the first full pass
+   * - E3
+     - The hit bit's 59 ps for 41.1 um are two buffer delays without wire; run base-aim gave
+       16.3 ps of wire for one 25 um crossing, so about 30 ps and the clock derate are missing
+       from the margin.
+     - moderate
+     - The margin is read as about 130 ps until the routed loop paths are measured.
+     - run 8bank-global (+38.5 ps worst setup at SS on placement parasitics, ideal clocks); the
+       first full pass's routed paths
+   * - E4
+     - The hash's place rests on the pull of its loads, which left it 100 um east of the four-bank
+       row; the bank enables feed clock gates aimed early, so they have about 662 ps, not 742.
+     - moderate
+     - Seen at global placement: the hash sits east of the bank row, beside the type buffers
+       (x of about 105 to 150 um), not over the spine. Its paths met timing there, so no fixed
+       anchor was added before the full pass.
+     - run 8bank-global (unit picture, worst setup +38.5 ps)
+   * - E5
+     - Twelve macros raise the macro allowance to 20 mW, and one bank read and written every cycle
+       draws about 11 mA where the bank grids were sized for 5 mA.
+     - moderate
+     - The power and static IR checks of the full pass judge the twelve-macro grid with the
+       workload's activity; a single-bank stream is not simulated.
+     - sign-off power and IR of the first full pass
+   * - E6
+     - The buffer row's evidence (-12.1 ps against -29.8 ps at global route) comes from the trimmed
+       four-bank outline, which had 35 um under the notch; this outline has 64.7 um.
+     - minor
+     - The level's own global route paths from the queue head to the buffers' write data decide.
+     - the first full pass's global route
+   * - E7
+     - The west pins span 40.9 um where 118 pins at 0.288 um span 33.7 um, and the run's centre is
+       not the edge's.
+     - minor
+     - The west run keeps the base's pitches, 1.152 um between the clock and reset pins and
+       0.288 um elsewhere, and the base's rule for its place. The floorplan check holds the sides,
+       layers and order.
+     - check_floorplan ``pin_sides``, ``pin_layers`` (run 8bank-global)
+   * - E8
+     - The notch is 43.74 um high, 39.9% of H rather than 40%.
+     - minor
+     - Kept: the base's notch is snapped the same way (40.50 of 101.52 um).
+     - the plan
+   * - E9
+     - Utilization reads 50.8% at the floorplan, before the port buffers, so it drifts above the 50%
+       start.
+     - minor
+     - The floorplan check accepts 47 to 60% after placement; it read 50.7% at global placement.
+     - check_floorplan ``utilization`` (run 8bank-global)
