@@ -57,6 +57,18 @@ utl::report "repaired timing before the reroute:"
 report_clocks ss max
 report_clocks ff min
 
+# Setup slack of every endpoint within 50 ps at SS, as repaired, to be held against the
+# rerouted block's below.
+proc endpoint_slacks {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 50] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+set repaired_slacks [endpoint_slacks]
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -132,3 +144,118 @@ if {$edited} {
 }
 
 write_db $::env(BUILD)/eco/dge.odb
+
+# REROUTED TIMING
+# The reroute moves each path by its own amount, so the repair's margin cannot cover every
+# endpoint: in run release-1.1b one ingress-to-merge endpoint came out 0.7 ps short. The
+# rerouted block is extracted here, and each endpoint still short at SS is mended by
+# threshold-voltage swaps, which keep every footprint and pin, so that no wire changes. The
+# database above was written before the extraction, which would drop the router's patches, and
+# the finish stage applies the swaps to it.
+extract_routed $::env(BUILD)/eco/reroute.spef
+read_sdc $::env(SDC)
+foreach corner $::corners {
+  read_spef -corner $corner $::env(BUILD)/eco/reroute.spef
+}
+utl::report "rerouted timing:"
+report_clocks ss max
+report_clocks ff min
+set rerouted_slacks [endpoint_slacks]
+set moves {}
+dict for {endpoint slack} $repaired_slacks {
+  if {[dict exists $rerouted_slacks $endpoint]} {
+    lappend moves [list [expr {[dict get $rerouted_slacks $endpoint] - $slack}] $endpoint $slack]
+  }
+}
+set moves [lsort -real -index 0 $moves]
+set report [open $::env(BUILD)/eco/reroute_moves.txt w]
+foreach move $moves {
+  lassign $move change endpoint slack
+  puts $report [format "%8.1f %8.1f %s" $slack $change $endpoint]
+}
+close $report
+if {[llength $moves]} {
+  utl::report [format "ECO: %d endpoints within 50 ps, setup moved by %.1f to %+.1f ps in the reroute" \
+    [llength $moves] [lindex $moves 0 0] [lindex $moves end 0]]
+}
+# A report_checks leaves earlier path lists stale, so the endpoints are listed first.
+set short {}
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 20 \
+                -endpoint_path_count 1 -slack_max 0] {
+  lappend short [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin slack} $short {
+  set endpoint [get_full_name $pin]
+  set before [expr {[dict exists $repaired_slacks $endpoint] ? [format %.1f [dict get $repaired_slacks $endpoint]] : "over 50"}]
+  utl::report [format "ECO: short after the reroute: %s, %.1f ps, repaired %s ps" $endpoint $slack $before]
+  report_checks -path_delay max -corner ss -to $pin -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1
+}
+
+# THRESHOLD-VOLTAGE SWAPS
+# On each short path the cell with the largest stage delay that has a faster flavour (RVT to
+# LVT, LVT to SLVT) is swapped, round by round, until the path passes or has no such cell. The
+# paths are read before any swap of a round, since a swap leaves them stale. A swap that takes
+# a hold path through the cell below 0 ps at FF is undone.
+set db [ord::get_db]
+set swaps [dict create]
+set refused {}
+for {set round 0} {$round < 50} {incr round} {
+  set chosen [dict create]
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set best ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_R $master]} {
+          set faster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+        } else {
+          set faster [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L}]
+        }
+        set delay [expr {$arrival - $previous}]
+        if {$faster ne $master && [$db findMaster $faster] ne "NULL"
+            && [lsearch -exact $refused [$inst getName]] < 0
+            && ![regexp {^(clkbuf|clkload|delaybuf|clock_balance)} [$inst getName]]
+            && ($best eq "" || $delay > [lindex $best 1])} {
+          set best [list $inst $delay $faster]
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne ""} {
+      dict set chosen [[lindex $best 0] getName] [lreplace $best 1 1]
+    }
+  }
+  if {[dict size $chosen] == 0} break
+  dict for {name choice} $chosen {
+    lassign $choice inst faster
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $faster]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set hold [find_timing_paths -path_delay min -corner ff -through $outputs]
+    if {[llength $hold] && [get_property $hold slack] < 0} {
+      $inst swapMaster [$db findMaster $master]
+      lappend refused $name
+      utl::report "ECO: swap of $name to $faster undone, hold [format %.1f [get_property $hold slack]] ps"
+      continue
+    }
+    dict set swaps $name $faster
+  }
+}
+set list [open $::env(BUILD)/eco/vt_swaps.txt w]
+dict for {name master} $swaps {
+  puts $list [list $name $master]
+}
+close $list
+utl::report "ECO: [dict size $swaps] threshold-voltage swaps after the reroute"
+utl::report "swapped timing:"
+report_clocks ss max
+report_clocks ff min
+shift_hold_constraints
+report_clocks ff min
+read_sdc $::env(SDC)

@@ -1,6 +1,26 @@
 set stage_database $::env(BUILD)/eco/dge.odb
 source [file dirname [info script]]/setup.tcl
 
+# THRESHOLD-VOLTAGE SWAPS
+# Chosen by the ECO stage on the rerouted block's extraction. A flavour swap keeps the
+# footprint and pins, so the routing stands.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set list [open $::env(BUILD)/eco/vt_swaps.txt]
+set swapped 0
+foreach line [split [read $list] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
+    utl::error FLW 1 "threshold-voltage swap not applicable: $line"
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr swapped
+}
+close $list
+utl::report "threshold-voltage swaps applied: $swapped"
+
 # SUPPLY
 global_connect
 check_power_grid -net VDD
