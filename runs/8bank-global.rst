@@ -42,6 +42,14 @@ fails instead, because the four scan-port exceptions match nothing until the sca
 released base's netlist fails the same way, which is why CI judges both levels at global
 placement.
 
+The level's RTL checks ran first, ``signoff run signoff/dge_8bank.toml -j 4 -D
+counter_flush_drops=64 --only lock,design,bench,coverage,mutants``: lock 3 of 3, design 14 of
+14, bench 17 of 17 (the bench read eight banks from the ID register, index bits [9:0]),
+``bench_digests_per_kcycle`` 1,000, line and branch coverage 100% (436 and 177), mutants 29 of 30
+(96.7%) and control mutants 20 of 20. The survivor inverts a constant slot of the CRC-40 term
+tree, as in the base; the hash bench and its fault entry cover it (``make hash-bench``). The
+flush counter bench ran with 64 drops there, not at full length.
+
 Placement by unit
 -----------------
 
