@@ -256,3 +256,12 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - not read
      - not read; clock_report 21 of 21 on both revisions; no run record written
      - README, Since release 1.1
+   * - 8bank-global
+     - global placement of the eight-bank level (4 threads)
+     - +38.5 ps
+     - 0
+     - not timed
+     - none
+     - none
+     - 7,618.1 um2 of cells synthesized, 50.7% of the 17,080 um2 free area; 53,813 instances
+     - 8bank-global.rst
