@@ -248,14 +248,25 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 55,097 and 54,189 instances; 59.1% and 64.4% of the free core
      - release-1.1.rst
    * - release-1.1b
-     - make signoff of commit 4142b48 at 7 threads (trimmed write clocks aimed 35 ps ahead)
-     - base SIGNOFF PASS; trimmed -0.7 ps on 1 endpoint, ingress to merge (sign-off FAIL)
+     - GDS and sign-off of both revisions, commit 4142b48 (trimmed write clocks aimed 35 ps
+       ahead), 7 threads
+     - base met; trimmed -0.717 ps on 1 of 23,124 endpoints, ingress to merge (sign-off FAIL)
      - -0.7 ps (trimmed)
      - not read
      - not read
      - not read
-     - not read; clock_report 21 of 21 on both revisions; no run record written
-     - README, Since release 1.1
+     - not read; clock_report 21 of 21 on both revisions
+     - release-1.1b.rst
+   * - trim-swap
+     - trimmed revision to GDS with the flow of commit b1f338a, 7 threads
+     - -0.7 ps after the ECO's reroute (the same endpoint), +2.8 ps after one threshold-voltage
+       swap (flow's timing)
+     - 0 after the swap
+     - +0.9 ps
+     - none
+     - 0 (router)
+     - not read
+     - release-1.1b.rst
    * - 8bank-global
      - global placement of the eight-bank level (4 threads)
      - +38.5 ps
