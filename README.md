@@ -90,6 +90,32 @@ that four banks come nearest the planned instance count (run record trial-synthe
 The RTL is frozen at commit a446cdd and has not changed since. An RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
+## Eight-bank derivative
+
+`dge_8bank` is the planned configuration of the filter: eight banks (1,024 entries) and twelve
+macros, with the function, clocks, modes, ports, pin order and throughput of `dge`. Its
+design file `design_8bank.json` sets the define `DGE_FILTER_BANKS` to 8, and the two released
+revisions keep 4; the base's netlist synthesized with the define in place is byte-equal to the
+released one. `make REVISION=8bank <stage>` builds it in `build/dge_8bank`, and
+`make signoff-8bank` builds it to the GDS and runs `signoff run signoff/dge_8bank.toml` with
+the own checks and the views. `make signoff` leaves it out. Its outline, macro row and loop
+budget are derived in the specification (section Eight-bank level), and review rows E1 to E9
+cover them.
+
+| target | specification | eight-bank level |
+|---|---|---|
+| outline | 2:1 L, notch 30% x 40%, 50% at the start | 219.24 x 109.62 um, bounding box 24,033.1 um2 (the die-area goal, 24,034 um2, joins the locked limits after this pass) |
+| cells, instances | about 48,000 instances, twelve macros | 50,144 cells synthesized with 12 macros; 53,813 instances at global placement (run 8bank-global) |
+| function | the base's bench | bench 17 of 17, coverage 100%, mutants 29 of 30 and control 20 of 20 (run 8bank-global, flush counter bench at 64 drops) |
+| throughput | one digest per core cycle | 1,000 digests per 1,000 cycles |
+| setup at global placement | 941 ps | +38.5 ps at SS, ideal clocks (run 8bank-global) |
+| floorplan check, early sign-off | as the base | `check_floorplan` 63 of 63; `signoff run --early` 5 of 5 on the placed database |
+
+Open on the derivative: its clock tree, routing, ECO, GDS and sign-off have not been run yet;
+the hash placed east of the bank row, not over the spine that the plan wants (run record
+8bank-global); the planned instance count is passed at global placement already; and it has
+no trimmed revision (review row E1).
+
 ## Release notes
 
 ### Release 1.1 (commit 8e39683) against release 1.0 (commit d0b9356)
@@ -122,16 +148,20 @@ both (run record release).
 
 ### Since release 1.1
 
-Commit 4142b48 aims the trimmed revision's write clocks 35 ps ahead of their launching
-registers in place of 15, for the 18.5 to 22.5 ps of lead that its routed clock wires took back
-in runs trim-t2b and release-1.1. It is the third attempt at the write-clock item, and it was
-not in the release. A `make signoff THREADS=7` of that commit in a clean clone (run
-release-1.1b, 15:36 to 17:33 UTC on 2026-12-22) gave SIGNOFF PASS for the base (28 passed) and
-`clock_report` 21 of 21 on both revisions, but SIGNOFF FAIL for the trimmed revision: setup at SS
-misses by 0.7 ps on 1 of 23,124 endpoints (`g_ingress[1].ingress.head_full_reg` to
-`merge.merge_field[69]_reg/D`, not a write path). Its run record, release sign-off and views
-were not made. Release 1.1 therefore stays commit 8e39683; the flow at main carries the 35 ps
-aim, whose trimmed revision does not sign off yet (open item).
+- Commit 4142b48 aims the trimmed revision's write clocks 35 ps ahead of their launching
+  registers in place of 15. In its clean run release-1.1b, `clock_report` passed 21 of 21 on
+  both revisions, but the trimmed revision missed setup at SS by 0.7 ps on one ingress-to-merge
+  endpoint (run record release-1.1b).
+- The rebuild trim-swap traced that miss to a hold buffer that the ECO had inserted on the
+  path. Its delay became known only after the reroute, which took 24.7 ps from a slack repaired
+  to +24.0 ps. Since commit b1f338a the ECO stage extracts the rerouted block and mends each
+  endpoint still short by threshold-voltage swaps, which need no new wire. In trim-swap one swap
+  gave +2.8 ps (the flow's timing).
+- The trimmed configuration now runs the flush counter bench, which kills control mutant 110.
+  The hash has a unit bench (`make hash-bench`, in CI), and a fault entry in each sign-off
+  configuration plants the surviving CRC-40 constant-slot mutant and sees that bench fail.
+- `make signoff` builds and checks the hand-off views of both revisions.
+- The eight-bank derivative `dge_8bank` was added (see Eight-bank derivative).
 
 ## Tools
 
@@ -148,10 +178,13 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/dge.toml --only lock,design,bench,coverage,mutants` with the flush
-counter bench shortened to 64 drops, the four-state reset check and its fault run, then the flow
-through global placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its
-fault run, and `signoff run --early` on the placed database and on the trimmed revision's start
-netlist. It takes about 25 minutes with 4 threads.
+counter bench shortened to 64 drops, the four-state reset check and its fault run, and the hash
+bench (`make hash-bench`). Then the base and the eight-bank level go through global placement
+side by side. For the base it runs the floorplan and scan check (`scripts/check_floorplan.tcl`)
+with its fault run, and `signoff run --early` on the placed database and on the trimmed
+revision's start netlist. For the eight-bank level it runs lock, design and bench, the floorplan
+check and `signoff run --early`. On a clean clone with an empty HOME it passed in 1,391 s with
+4 threads per level, on a machine that was running two layout runs at the same time.
 
 Both revisions, their sign-off runs and the pin comparison are
 
@@ -179,10 +212,13 @@ and the placer give other layouts at other counts. `RECORD=--record` writes the 
 | `make check-floorplan-fault`, `clock-report-fault`, `xcheck-fault`, `scan-shift-fault`, `pin-compare-fault`, `views-fault` | each own check on a damaged copy, which must fail |
 | `make layout-image` | a picture of a database (`VIEW=routing` for the wiring) |
 | `make unit-image` | a picture of a placed database with each unit's cells in their own colour |
+| `make hash-bench` | the hash's unit bench on its own |
+| `make signoff-8bank` | the eight-bank level to the GDS, its sign-off run, own checks and views |
 | `make model` | the Murphi models (outside CI) |
 
 `REVISION=trim` selects the trimmed revision for every stage target; it builds in
-`build/dge_trim` from the base's `build/dge/global/dge_scan.v`. Each stage saves a database and
+`build/dge_trim` from the base's `build/dge/global/dge_scan.v`. `REVISION=8bank` selects the
+eight-bank level, built in `build/dge_8bank` from its own synthesis. Each stage saves a database and
 reruns only when the content of its inputs changes. `build/` should be a link to a folder
 outside the checkout, for example under /var/cache.
 
@@ -198,22 +234,18 @@ run release's final databases were built in its build folder (`make views REVISI
 
 ## Open items
 
-- The trimmed revision's write clocks arrive 3.5 to 7.5 ps after the register mean at SS in
-  release 1.1 (`signoff/pending`, row `clock_report-trim/macro_early`). The third attempt (35 ps
-  aim, run release-1.1b) meets the own rule but leaves setup 0.7 ps short on one ingress-to-merge
-  endpoint; main carries it, and it is not signed off.
-- The trimmed configuration lacks the flush counter bench, so control mutant 110 (a drop
-  counter's bit 22) survives there (95.0%); the base kills all 20.
+- Release 1.1's trimmed revision fails the own write-clock rule (`clock_report`, 4 of 21 items;
+  the row in release 1.1's `signoff/pending`). Main aims those clocks 35 ps ahead and mends the
+  reroute's setup misses by threshold-voltage swaps; its clean run is release 1.2's.
 - No lockup latch is added where a scan chain passes from one clock gate's branch to another;
   hold repair covers those hops.
-- 518 hold buffers in the trimmed revision's final database are not traced to the stages'
-  RSZ-0032 lines.
 - A placement region for the record queue stops the global placer (GPL-0305), so the queue's
-  place follows from the macros' (run record trim-floorplan).
-- The integration notes still give release 1.0's clock, power and IR figures and insertion
-  table; release 1.1's are in the README and the run record release-1.1.
-- One mutant survives in the draw: it inverts a constant slot of the CRC-40 term tree, which
-  flips signature bit 30 for every digest; the signature is only compared with other
-  signatures, so no output can show it.
-- The Use section's stage times are release 1.0's (6 threads); release 1.1 took 3 h 51 min for
-  `make signoff THREADS=7`.
+  place follows from the macros' (run record trim-floorplan). The same holds for the hash in the
+  eight-bank level.
+- `RSZ-0032` undercounts hold buffers in the installed OpenROAD (run record release-1.1b), so
+  instance tables come from the databases.
+- Signoff's mutants never reach a unit bench, so its draw still lists the CRC-40 constant-slot
+  mutant as a survivor; the hash bench and its fault entry cover it outside the draw.
+- The integration notes give release 1.0's clock, power and IR figures until release 1.2's run
+  has been read.
+- The eight-bank derivative: see its section.
