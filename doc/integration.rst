@@ -8,53 +8,63 @@ the DMA link leaves on the east edge below the notch, and everything else is on 
 Ports, protocols and registers are given in the Bocaccio-DGE interface document. Two revisions
 ship, the base and a trimmed one, with the same netlist and ports (see Revisions below).
 
-Figures are marked with the run that measured them. The base revision is signed off in run
-release (SIGNOFF PASS, commit 2024751); the trimmed revision is not (SIGNOFF OPEN: setup at SS
-misses by 34.5 ps and slew by 1.1 ps on two pins). Clock, power and IR figures are
-run release's; the views' sizes and the timing-model example are still those of run first-pass.
+Figures are marked with the run that measured them. Release 1.2 is commit b1f338a, built in run
+release-1.2 (one clean ``make signoff THREADS=7``). Both revisions are signed off there:
+``dge`` and ``dge_trim`` each gave SIGNOFF PASS, the project's own checks passed on both, the
+views of both were built and passed their checks, and the pin comparison passed.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of one revision into its build folder (``build/dge/views`` for the
 base, ``build/dge_trim/views`` for the trimmed revision) from that revision's final database and
-GDS. Sizes are those of the base revision in run first-pass.
+GDS, and ``make signoff`` runs it for both revisions after their sign-off. Sizes are those of
+run release-1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 50 15 15
 
    * - File
      - Contents
-     - Size
+     - Base
+     - Trimmed
    * - ``dge.odb``
      - Routed OpenROAD database, a copy of the final database
-     - 114.6 MB
+     - 163.4 MB
+     - 164.1 MB
    * - ``dge.gds``
      - GDS of the block. The eight ``fakeregfile_128x64`` cells are empty, since the kit has only
        an abstract of that macro.
-     - 86.2 MB
+     - 84.0 MB
+     - 85.9 MB
    * - ``dge.lef``
      - Abstract with 1,227 signal pins, ``VDD`` and ``VSS`` as M9 straps, and obstructions on
        every layer over the L (two rectangles a layer), so the notch is free
-     - 0.2 MB
+     - 202 kB
+     - 202 kB
    * - ``dge_ss.lib``, ``dge_tt.lib``, ``dge_ff.lib``
      - Timing models of the functional mode, one per corner
-     - 0.8 MB each
+     - 772 kB each
+     - 770 kB each
    * - ``dge.v``
-     - Netlist without fillers, decaps and taps (57,175 instances, 8 of them macros)
-     - 7.4 MB
+     - Netlist without fillers, decaps and taps
+     - 7.1 MB
+     - 7.0 MB
    * - ``dge_ss.spef``, ``dge_tt.spef``, ``dge_ff.spef``
      - Parasitics of the routed layout. ASAP7 has one extraction rule set, so the three files hold
        the same extraction.
-     - 107.9 MB each
+     - 104.5 MB each
+     - 109.1 MB each
    * - ``dge_func.sdc``, ``dge_shift.sdc``
      - Constraints of each mode, written after reading them on the routed database with propagated
        clocks, so every port delay names the register clock pin nearest the mean arrival
-     - 0.6 MB each
+     - 562 kB and 568 kB
+     - 555 kB and 560 kB
    * - ``dge_pins.csv``
      - Pin order, a line for each signal pin with its edge, layer, centre x and y (um) and its
        order along the edge
+     - 55 kB
      - 55 kB
 
 The timing models are written from the functional constraints without ``set_driving_cell``,
@@ -74,9 +84,10 @@ fails.
 - Every model has the abstract's pins, and each clocked output is slower at SS than at TT, and at
   TT than at FF.
 
-In run first-pass, ``dma_tx_valid`` at its smallest load (1.44 fF) gave 573.0 ps from ``dma_clk``
-at SS, 411.2 ps at TT and 317.2 ps at FF. A fast model written once with the SS corner loaded as
-well gave 574.1 ps, and the check failed on all 115 clocked outputs.
+In run release-1.2, ``dma_tx_valid`` at its smallest load (1.44 fF) gave 477.2 ps, 348.6 ps, 274.3 ps from
+``dma_clk`` at SS, TT and FF in the base's models, and 407.4 ps, 303.6 ps, 245.6 ps in the trimmed revision's.
+A fast model written once with the SS corner loaded as well gave 574.1 ps in run first-pass, and
+the check failed on all 115 clocked outputs.
 
 Pins
 ----
@@ -84,7 +95,9 @@ Pins
 ``dge_pins.csv`` is the reference for pin positions, and it takes precedence over this note.
 Coordinates are pin centres from the die's lower-left corner. The order runs from west to east on
 the north edge and from south to north on the west and east edges. The south edge has no pins.
-The tables below are from the base revision (run first-pass).
+The tables below are from the base revision's pin file of run release-1.2. The trimmed revision
+has the same north and west pins, and its DMA pins lie in the same order and pitch on its own
+east edge (see Revisions).
 
 .. list-table:: North edge: 1,040 pins on M5, centres at y = 101.220 um, x = 21.132 to 120.876 um, pitch 0.096 um
    :header-rows: 1
@@ -168,56 +181,125 @@ them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks r
 
 Insertion delay is the mean arrival at the block's registers, midway between the early and late
 arrival with the 5% derates. The ideal-edge rows come from the sessions that write the timing
-models of the base (``make views``, run release); the rows with the specification's
-``BUFx2_ASAP7_75t_L`` driving the pin, as sign-off times the block, are sign-off's mean clock
-arrival (run release).
+models (``make views``); the rows with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin,
+as sign-off times the block, are sign-off's mean clock arrival. All are from run release-1.2.
 
-.. list-table:: Insertion delay of the base, run release
+.. list-table:: Insertion delay, run release-1.2
    :header-rows: 1
-   :widths: 20 32 16 16 16
+   :widths: 14 14 24 16 16 16
 
    * - Clock
+     - Revision
      - Drive at the pin
      - SS
      - TT
      - FF
    * - ``clk_core``
+     - base
      - ideal edge
-     - 319.2 ps
-     - 247.8 ps
-     - 207.1 ps
+     - 310.5 ps
+     - 241.4 ps
+     - 202.2 ps
    * - ``clk_core``
+     - base
      - ``BUFx2_ASAP7_75t_L``
-     - 368.3 ps
-     - 276.0 ps
-     - 224.9 ps
-   * - ``dma_clk``
+     - 369.0 ps
+     - 274.9 ps
+     - 223.8 ps
+   * - ``clk_core``
+     - trimmed
      - ideal edge
-     - 251.6 ps
-     - 196.7 ps
-     - 164.7 ps
+     - 286.0 ps
+     - 221.5 ps
+     - 184.9 ps
+   * - ``clk_core``
+     - trimmed
+     - ``BUFx2_ASAP7_75t_L``
+     - 347.3 ps
+     - 257.1 ps
+     - 207.7 ps
    * - ``dma_clk``
-     - ``BUFx2_ASAP7_75t_L``
-     - 309.4 ps
-     - 229.2 ps
-     - 185.3 ps
-   * - ``cfg_clk``
+     - base
      - ideal edge
-     - 130.9 ps
-     - 97.8 ps
-     - 79.3 ps
-   * - ``cfg_clk``
+     - 187.6 ps
+     - 148.6 ps
+     - 125.8 ps
+   * - ``dma_clk``
+     - base
      - ``BUFx2_ASAP7_75t_L``
-     - 146.8 ps
-     - 108.6 ps
-     - 86.8 ps
+     - 248.3 ps
+     - 183.5 ps
+     - 148.1 ps
+   * - ``dma_clk``
+     - trimmed
+     - ideal edge
+     - 233.8 ps
+     - 183.8 ps
+     - 156.0 ps
+   * - ``dma_clk``
+     - trimmed
+     - ``BUFx2_ASAP7_75t_L``
+     - 249.7 ps
+     - 194.5 ps
+     - 163.4 ps
+   * - ``cfg_clk``
+     - base
+     - ideal edge
+     - 130.6 ps
+     - 97.9 ps
+     - 79.7 ps
+   * - ``cfg_clk``
+     - base
+     - ``BUFx2_ASAP7_75t_L``
+     - 157.2 ps
+     - 115.7 ps
+     - 92.4 ps
+   * - ``cfg_clk``
+     - trimmed
+     - ideal edge
+     - 131.2 ps
+     - 98.3 ps
+     - 80.1 ps
+   * - ``cfg_clk``
+     - trimmed
+     - ``BUFx2_ASAP7_75t_L``
+     - 157.1 ps
+     - 115.7 ps
+     - 92.5 ps
 
-The earliest pins are macro clock pins, which are aimed early on purpose. The block's registers on
-port paths lie within 30 ps of the mean (run release, sign-off: at most 13.9 ps from the mean on
-``clk_core`` and 11.6 ps on ``dma_clk`` at SS; in run first-pass the ``clk_core`` pins spread from
-245.2 to 389.5 ps at SS with an ideal edge). The timing models carry the clock tree's arcs and the clock
-pins' capacitance (run first-pass: 16.4 fF on ``clk_core``, 19.5 fF on ``dma_clk`` at SS), so a
-chip-level tree can be balanced against them.
+The earliest pins are macro clock pins, which are aimed early on purpose. The block's registers
+on port paths lie within 30 ps of the mean.
+
+.. list-table:: Largest distance of a port register's clock from the mean, sign-off, run release-1.2
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Base, SS
+     - Base, FF
+     - Trimmed, SS
+     - Trimmed, FF
+   * - ``clk_core``
+     - 17.0 ps
+     - 10.5 ps
+     - 18.1 ps
+     - 13.4 ps
+   * - ``dma_clk``
+     - 10.4 ps
+     - 10.0 ps
+     - 11.3 ps
+     - 6.3 ps
+   * - ``cfg_clk``
+     - 9.3 ps
+     - 6.4 ps
+     - 12.7 ps
+     - 8.4 ps
+
+The limits are 47.1 ps on ``clk_core``, 62.5 ps on ``dma_clk`` and 250 ps on ``cfg_clk``, and
+the project's own check holds every clock to 30 ps.
+
+The timing models carry the clock tree's arcs and the clock pins' capacitance, so a chip-level
+tree can be balanced against them.
 
 Port budgets
 ------------
@@ -296,24 +378,25 @@ The block has one supply pair, ``VDD`` and ``VSS``. Their pins are ten M9 straps
 wide, running north to south at a pitch of 21.6 um, and the chip's grid connects there. The three
 straps of each net east of the notch end at y = 60.02 um. Signals use M1 to M7.
 
-.. list-table:: Power and IR drop of the base, run release (workload at TT, 0.7 V)
+.. list-table:: Power and IR drop, run release-1.2 (workload at TT, 0.7 V)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 22 22 16
 
    * - Item
-     - Figure
+     - Base
+     - Trimmed
      - Note
    * - Power of the block
-     - 39.94 mW
+     - 39.14 mW
+     - 38.35 mW
      - estimate
-   * - of which the eight macros
-     - 20.93 mW
+   * - Static IR drop, VDD, fed at the M9 straps
+     - 0.94% (6.58 mV)
+     - 1.03% (7.21 mV)
      - estimate
-   * - Current per rail
-     - 57 mA
-     - estimate
-   * - Static IR drop, fed at the M9 straps
-     - VDD 7.44 mV (1.06%), VSS 6.62 mV (0.95%)
+   * - Static IR drop, VSS
+     - 0.96% (6.71 mV)
+     - 1.12% (7.81 mV)
      - estimate
 
 The workload keeps all four stage links valid at one digest per core cycle. The IR limit of 3% per
@@ -352,14 +435,14 @@ the same in both.
 
 The timing models, parasitics and abstract differ between the revisions, so the chip must take all
 views from the revision that it places. A script compares the pin coordinates of the two
-revisions and reports any difference outside the east edge; in run release it found none.
-In run release the trimmed revision's views were built and passed their checks; it is not signed
-off (see above), so the base is the revision to use.
+revisions and reports any difference outside the east edge. In run release-1.2 it found the 1,160 north and west pins
+unchanged and the 69 DMA pins in order on the trimmed east edge (x = 177.120 um), shifted
+0.000 um along it. Both revisions are signed off in that run, so either may be placed.
 
 Both revisions are rebuilt from a clean checkout with the installed tools, with ``build/`` a link
 to an empty folder outside the checkout. The trimmed revision's stages run with
 ``REVISION=trim`` and start from the base revision's scanned netlist, written at global
-placement. Run release used ``make signoff THREADS=6``; the router and the placer give other
+placement. Run release-1.2 used ``make signoff THREADS=7``; the router and the placer give other
 layouts at other thread counts, so the same count rebuilds the same databases.
 
 .. list-table::
@@ -369,10 +452,10 @@ layouts at other thread counts, so the same count rebuilds the same databases.
    * - Command
      - Result
    * - ``make signoff``
-     - Both revisions to GDS, the sign-off run and the project's own checks for each, then the
-       comparison of their pins
+     - Both revisions to GDS, the sign-off run, the project's own checks and the views for each,
+       then the comparison of their pins
    * - ``make signoff-base``, ``make signoff-trim``
-     - One revision to GDS, with its sign-off run and own checks
+     - One revision to GDS, with its sign-off run, own checks and views
    * - ``make views REVISION=base``
      - The base revision's views in ``build/dge/views``
    * - ``make views REVISION=trim``

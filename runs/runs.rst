@@ -276,3 +276,13 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - none
      - 7,618.1 um2 of cells synthesized, 50.7% of the 17,080 um2 free area; 53,813 instances
      - 8bank-global.rst
+   * - release-1.2
+     - make signoff of commit b1f338a at 7 threads, both revisions to GDS, sign-off, own checks,
+       views
+     - base +4.7 ps, trimmed +2.8 ps (sign-off, SIGNOFF PASS for both)
+     - 0
+     - +5.0 ps and +0.9 ps
+     - 0 (29.55% and 31.79% of tracks)
+     - 0 (kit deck and router)
+     - 55,097 and 54,276 instances
+     - release-1.2.rst

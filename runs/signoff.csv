@@ -14,16 +14,16 @@ dge,synth_cells,44823
 dge,timed_endpoints,46478
 dge,wire_length_um,415560
 dge_trim,bench_digests_per_kcycle,1000
-dge_trim,cell_area_um2,8763.03
+dge_trim,cell_area_um2,8771.59
 dge_trim,core_area_um2,17384
 dge_trim,die_area_um2,17981.2
 dge_trim,excepted_endpoints,2240
 dge_trim,exceptions,26
-dge_trim,hold_slack_ns,0.002166
+dge_trim,hold_slack_ns,0.000866
 dge_trim,max_delays_ns,0.941
 dge_trim,period_ns,0.941
-dge_trim,power_mw,38.3163
-dge_trim,setup_slack_ns,0.004342
+dge_trim,power_mw,38.3505
+dge_trim,setup_slack_ns,0.00278
 dge_trim,synth_cells,44777
 dge_trim,timed_endpoints,46478
-dge_trim,wire_length_um,407943
+dge_trim,wire_length_um,410766

@@ -12,8 +12,8 @@ that leaves a strip along the east edge to the DMA engine.
 
 | base revision (`dge`) | trimmed revision (`dge_trim`) |
 |---|---|
-| ![Base layout](runs/release-1.1/layout.png) | ![Trimmed layout](runs/release-1.1/layout_trim.png) |
-| ![Base units](runs/release-1.1/units.png) | ![Trimmed units](runs/release-1.1/units_trim.png) |
+| ![Base layout](runs/release-1.2/layout.png) | ![Trimmed layout](runs/release-1.2/layout_trim.png) |
+| ![Base units](runs/release-1.2/units.png) | ![Trimmed units](runs/release-1.2/units_trim.png) |
 
 The repository holds the RTL (`rtl/`), the testbench (`tb/`, and `tests/counter/` for the long
 counter run), the Python reference model and the Murphi models (`model/`), constraints by mode
@@ -23,67 +23,63 @@ counter run), the Python reference model and the Murphi models (`model/`), const
 
 ## Status
 
-Release 1.1 is commit 8e39683, built in run release-1.1 (run record release-1.1): one
+Release 1.2 is commit b1f338a, built in run release-1.2 (run record release-1.2): one
 uninterrupted `make signoff THREADS=7 RECORD=--record` in a clean clone of that commit with an
 empty build folder and `signoff/pending` committed empty, on the RTL of commit a446cdd. It built
-both revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks and
-compared the pins (3 h 51 min). The commits after 8e39683 add the run records and the
-documentation, the pending row below, and one flow change for the trimmed revision that is not
-part of the release (see Since release 1.1).
+both revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks,
+built and checked the views of each, and compared the pins. The commits after b1f338a change
+only records and documents.
 
-- **Base (`dge`): SIGNOFF PASS**, 28 checks passed and 6 not applicable, at every corner and
-  mode; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed, the record
-  check included). The own checks `check_floorplan` (49 of 49 items), `clock_report` (21 of 21),
-  `xcheck` and `scan-shift` pass.
-- **Trimmed (`dge_trim`): SIGNOFF PASS**, 29 checks passed (frozen and equivalence among them);
-  `signoff run --release` gave SIGNOFF PASS (30 passed). `check_floorplan` (51 of 51), `xcheck`
-  and `scan-shift` pass. `clock_report` fails 4 of 21 items: the type buffers' write clocks
-  arrive 3.5 to 7.5 ps after the register mean at SS, against the own rule that a macro clock
-  arrives no later than the mean. This is listed in `signoff/pending` as a project row; sign-off's
-  own macro clock items and the hold into those pins pass.
+- **Base (`dge`): SIGNOFF PASS**, 29 checks passed, at every corner and mode. The own checks
+  `check_floorplan` (49 of 49 items), `clock_report` (21 of 21), `xcheck` and `scan-shift` pass,
+  and the views pass their 27 checks. The base is the same layout as release 1.1's.
+- **Trimmed (`dge_trim`): SIGNOFF PASS**, 30 checks passed, frozen netlist and equivalence among
+  them. `check_floorplan` (51 of 51), `clock_report` (21 of 21: the write clocks arrive 17.8 to
+  20.4 ps ahead of the register mean at SS), `xcheck` and `scan-shift` pass.
 - The pin comparison passes (1,229 pins: 1,160 fixed pins unchanged, 69 DMA pins in order on the
-  new edge, shift 0.000 um). `make signoff` ended with status 2, from the trimmed revision's
-  `clock_report` alone. The hand-off views of both revisions built and passed their 27 checks.
-- The `signoff/pending` row was added after `make signoff`, in the clone and then in the
-  repository, and `signoff run --release` was run alone on the same build; nothing else changed.
+  new edge, shift 0.000 um), the views of both revisions pass their 27 checks, and `make
+  signoff` ended with status 0.
+- `signoff run --release` on both revisions was started on the same build after `make signoff`
+  and had not ended when this was written; the run record gives its result.
 
-| target | specification | base, run release-1.1 (sign-off) |
+| target | specification | base, run release-1.2 (sign-off) |
 |---|---|---|
 | clk_core setup, func, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 941 ps | +4.7 ps; TT +178.5 ps, FF +264.6 ps; shift mode +22.2 ps at SS |
 | hold, func and shift | 0 at every corner | FF +5.0 ps, TT +13.0 ps, SS +18.9 ps (the same in shift mode) |
 | clock slew (TT) | at most 60 ps | 40.7 ps |
 | data slew, capacitance | Liberty's limits | met (13 of 13 items) |
-| port registers, macro clocks | within 30 ps of the mean; macros early and gated | sign-off's port skew: clk_core 17.0 ps, dma_clk 10.4 ps at SS; `scripts/clock_report.tcl` 21 of 21 items (write clocks 13.5 to 14.2 ps ahead of the mean) |
-| clock insertion and skew | not specified | clk_core 369.0 ps mean at SS, skew 44.1 ps |
+| port registers, macro clocks | within 30 ps of the mean; macros early and gated | sign-off's port skew: clk_core 17.0 ps, dma_clk 10.4 ps at SS; `clock_report` 21 of 21 items (write clocks 13.5 to 14.2 ps ahead of the mean) |
+| clock insertion | not specified | clk_core 369.0 ps mean at SS (sign-off, `BUFx2_ASAP7_75t_L` at the pin) |
 | throughput | one digest per core cycle | 1,000 digests per 1,000 cycles (bench, test=workload) |
-| instances | about 48,000 | 55,097 with taps and macros, 46,063 without buffers (3,092 hold buffers and input delay cells, 3,302 repair, 1,858 tree, 782 balancing) |
+| instances | about 48,000 | 55,097 with taps and macros, 46,063 without buffers (1,999 hold buffers, 1,093 input delay cells, 3,302 repair, 1,858 tree, 782 balancing) |
 | outline and die area | 2:1 L, notch 30% x 40%, bounding box at most 20,613 um2 | 203.04 x 101.52 um (20,612.6 um2), notch 60.91 x 40.50 um |
-| utilization | 50% at the start | 50.0% at the floorplan; 56.4% in sign-off's count; 59.1% of the 15,245 um2 free core in `check_floorplan` (limit 60%) |
+| utilization | 50% at the start | 50.0% at the floorplan; 59.1% of the 15,245 um2 free core in `check_floorplan` (limit 60%) |
 | static IR drop | 3% per rail | VDD 0.94%, VSS 0.96% (6.71 mV) |
 | power | not specified | 39.14 mW in the workload at TT, 20.93 mW of it the macros (an estimate) |
-| DRC, LVS | clean | DRC 0 (the kit's KLayout deck on 47 windows), LVS 7 of 7, router 0 |
-| pin edges, macro row, chains, layers | as specified | `scripts/check_floorplan.tcl` 49 of 49 items; scan shift passes on all ten chains |
+| DRC, LVS | clean | DRC 0 (the kit's deck, 258 rules), LVS 7 of 7, router 0 |
+| pin edges, macro row, chains, layers | as specified | `check_floorplan` 49 of 49 items; scan shift passes on all ten chains |
 
 Timing is sign-off's, on its own extraction of the routed layout. Figures that touch the macros
 rest on their typical-only view and are estimates. The filter has four banks (512 entries) and
 the block eight macros, not the planned eight banks and twelve macros: trial synthesis showed
-that four banks come nearest the planned instance count (run record trial-synthesis).
+that four banks come nearest the planned instance count (run record trial-synthesis). The
+eight-bank derivative below is the planned configuration.
 
 ### Trimmed revision
 
-| target | specification | trimmed, run release-1.1 (sign-off) |
+| target | specification | trimmed, run release-1.2 (sign-off) |
 |---|---|---|
-| outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um; 56.0% at the start with taps |
-| netlist | the base's scanned netlist, frozen | placed and routed from it (8,464 cells added, 1,746 removed, 239 resized); frozen and equivalence pass |
-| setup at SS, hold | 941 ps, 0 | +4.3 ps (TT +216.8, FF +293.6; shift +59.6 ps); hold FF +2.2, TT +11.7, SS +18.7 ps |
+| outline | a tenth of the free area taken along the east edge below the notch, 55.6% at the start | strip of 25.92 um (10.01%), die 177.12 x 101.52 um (17,981.2 um2), notch 34.99 x 40.50 um |
+| netlist | the base's scanned netlist, frozen | placed and routed from it; frozen (0 changes in logic and ports) and equivalence (11,219 registers, 115 outputs) pass |
+| setup at SS, hold | 941 ps, 0 | +2.8 ps (TT +211.0, FF +287.2; shift +48.4 ps); hold FF +0.9, TT +10.7, SS +19.1 ps |
 | slew, capacitance | Liberty's limits | met |
-| routing | clean | 0 router violations, 407,943 um of wire; 31.78% of the tracks at global route (release 1.0: 40.3%) |
-| DRC, LVS | clean | DRC 0 on 40 windows, LVS 7 of 7 |
-| clocks, IR drop, power | as the base | clock slew 41.5 ps, port skew 16.8 ps, clk_core mean 346.8 ps (skew 42.3 ps); VDD 1.03%, VSS 1.12% (7.84 mV); 38.32 mW |
-| instances | about 48,000 | 54,189 with taps and macros, 46,171 without buffers |
+| routing | clean | 0 router violations, 410,766 um of wire; 31.79% of the tracks at global route |
+| DRC, LVS | clean | DRC 0 (258 rules), LVS 7 of 7 |
+| clocks, IR drop, power | as the base | clock slew 54.3 ps at TT, port skew 18.1 ps (clk_core) and 11.3 ps (dma_clk) at SS, clk_core mean 347.3 ps; VDD 1.03%, VSS 1.12% (7.81 mV); 38.35 mW |
+| instances | about 48,000 | 54,276 with taps and macros, 46,169 without buffers (1,337 hold buffers, 1,132 input delay cells, 3,184 repair, 1,718 tree, 736 balancing) |
 | pins | north and west unchanged, DMA pins in order and pitch on the new edge | `scripts/pin_compare.py` passes |
-| utilization | 55.6% at the start | 64.4% of the 13,720 um2 free core in `check_floorplan` (limit 66.7%) |
-| macro clocks (own rule) | no later than the register mean | fails: write clocks 3.5 to 7.5 ps after the mean at SS (7.1 to 10.5 ps ahead at FF) |
+| utilization | 55.6% at the start | 64.5% of the 13,720 um2 free core in `check_floorplan` (limit 66.7%) |
+| macro clocks (own rule) | no later than the register mean | met: write clocks 17.8 to 20.4 ps ahead of the mean at SS (20.6 to 22.8 ps at FF) |
 
 ### RTL freeze
 
@@ -118,6 +114,26 @@ no trimmed revision (review row E1).
 
 ## Release notes
 
+### Release 1.2 (commit b1f338a) against release 1.1 (commit 8e39683)
+
+- The trimmed revision meets the own write-clock rule. Its write clocks are aimed 35 ps ahead
+  and arrive 17.8 to 20.4 ps ahead of the register mean at SS, where release 1.1 had them 3.5
+  to 7.5 ps after it. Release 1.1's pending row is gone, and `signoff/pending` is empty.
+- After its reroute, the ECO stage extracts the block and mends each endpoint that is still
+  short by threshold-voltage swaps, which need no new wire. In the trimmed revision one swap (a
+  hold buffer that the ECO had inserted) took setup from -0.7 ps to +2.8 ps at SS. The base
+  needed none and is the same layout as in release 1.1 (run record release-1.1b).
+- The trimmed revision's setup at SS is +2.8 ps (release 1.1: +4.3 ps) and its hold at FF is
+  +0.9 ps (+2.2 ps). It has 54,276 instances (54,189), and its clock slew at TT is 54.3 ps
+  (41.5 ps).
+- `make signoff` builds and checks the hand-off views of both revisions. The integration notes
+  give this run's views, clocks, power and IR for both revisions.
+- Verification: the trimmed configuration runs the flush counter bench, so its control mutants
+  are 20 of 20. The hash has a unit bench with a fault entry for the CRC-40 constant-slot
+  mutant.
+- The eight-bank derivative's files were added (define, design file, configuration, floorplan).
+  The released revisions' netlists and floorplans are byte-equal to release 1.1's.
+
 ### Release 1.1 (commit 8e39683) against release 1.0 (commit d0b9356)
 
 - The trimmed revision is signed off (SIGNOFF PASS; release 1.0: setup -34.5 ps on 65
@@ -146,23 +162,6 @@ Release 1.0 is commit d0b9356 (flow of commit 2024751, run release). It signed o
 only; the trimmed revision missed setup and slew, and `check_floorplan` failed utilization on
 both (run record release).
 
-### Since release 1.1
-
-- Commit 4142b48 aims the trimmed revision's write clocks 35 ps ahead of their launching
-  registers in place of 15. In its clean run release-1.1b, `clock_report` passed 21 of 21 on
-  both revisions, but the trimmed revision missed setup at SS by 0.7 ps on one ingress-to-merge
-  endpoint (run record release-1.1b).
-- The rebuild trim-swap traced that miss to a hold buffer that the ECO had inserted on the
-  path. Its delay became known only after the reroute, which took 24.7 ps from a slack repaired
-  to +24.0 ps. Since commit b1f338a the ECO stage extracts the rerouted block and mends each
-  endpoint still short by threshold-voltage swaps, which need no new wire. In trim-swap one swap
-  gave +2.8 ps (the flow's timing).
-- The trimmed configuration now runs the flush counter bench, which kills control mutant 110.
-  The hash has a unit bench (`make hash-bench`, in CI), and a fault entry in each sign-off
-  configuration plants the surviving CRC-40 constant-slot mutant and sees that bench fail.
-- `make signoff` builds and checks the hand-off views of both revisions.
-- The eight-bank derivative `dge_8bank` was added (see Eight-bank derivative).
-
 ## Tools
 
 The project needs the installed sign-off command `signoff` (version 1.6d), which judges every
@@ -186,17 +185,18 @@ revision's start netlist. For the eight-bank level it runs lock, design and benc
 check and `signoff run --early`. On a clean clone with an empty HOME it passed in 1,391 s with
 4 threads per level, on a machine that was running two layout runs at the same time.
 
-Both revisions, their sign-off runs and the pin comparison are
+Both revisions, their sign-off runs, views and the pin comparison are
 
-    make signoff THREADS=6
+    make signoff THREADS=7
 
 which builds the base up to global placement, then both revisions side by side up to the GDS,
-runs `signoff run` and the own checks on each, and then `scripts/pin_compare.py`. In run
-release, with 6 threads for each revision, the base took 4 h 16 min to GDS and the trimmed
-revision 5 h 11 min after the base's global placement, most of it detailed routing, which the ECO stage runs a second time; each
-sign-off run took about 57 minutes more. The thread count is part of the result: the router
-and the placer give other layouts at other counts. `RECORD=--record` writes the figures to
-`runs/signoff.csv`.
+runs `signoff run`, the own checks and `make views` on each, and then `scripts/pin_compare.py`.
+In run release-1.2, with 7 threads for each revision, the base took 2 h 59 min to the GDS and the
+trimmed revision 3 h 2 min after the base's global placement. Detailed routing and the ECO,
+which routes the block a second time, took 1 h 38 min and 1 h 48 min of them. The sign-off runs took
+about 52 minutes, and the own checks and views about 20 minutes more. The whole run took
+4 h 27 min, from 20:58 UTC on 2026-12-22. The thread count is part of the result: the router and the placer give other layouts
+at other counts. `RECORD=--record` writes the figures to `runs/signoff.csv`.
 
 | target | what it does |
 |---|---|
@@ -227,16 +227,13 @@ outside the checkout, for example under /var/cache.
 `make views` writes, for one revision, the routed database, the GDS, an abstract LEF, Liberty
 timing models for SS, TT and FF (each written in a session with that corner alone, from the
 functional constraints without `set_driving_cell`), the netlist, a SPEF per corner, the
-constraints of each mode and a pin-order file, and checks them against each other. The views of
-run release's final databases were built in its build folder (`make views REVISION=base` and
-`REVISION=trim`): the base's passed its 27 view checks, and the trimmed revision's also passed its 27. The integration notes
-(`doc/integration.rst`) describe the views, pins, clocks, budgets and power.
+constraints of each mode and a pin-order file, and checks them against each other. `make
+signoff` runs it for both revisions. In run release-1.2 the views of both revisions passed their 27 checks. The integration notes
+(`doc/integration.rst`) describe the views, pins, clocks, budgets, power and IR of both
+revisions.
 
 ## Open items
 
-- Release 1.1's trimmed revision fails the own write-clock rule (`clock_report`, 4 of 21 items;
-  the row in release 1.1's `signoff/pending`). Main aims those clocks 35 ps ahead and mends the
-  reroute's setup misses by threshold-voltage swaps; its clean run is release 1.2's.
 - No lockup latch is added where a scan chain passes from one clock gate's branch to another;
   hold repair covers those hops.
 - A placement region for the record queue stops the global placer (GPL-0305), so the queue's
@@ -245,7 +242,7 @@ run release's final databases were built in its build folder (`make views REVISI
 - `RSZ-0032` undercounts hold buffers in the installed OpenROAD (run record release-1.1b), so
   instance tables come from the databases.
 - Signoff's mutants never reach a unit bench, so its draw still lists the CRC-40 constant-slot
-  mutant as a survivor; the hash bench and its fault entry cover it outside the draw.
-- The integration notes give release 1.0's clock, power and IR figures until release 1.2's run
-  has been read.
+  mutant as a survivor (29 of 30 in both revisions). The hash bench and its fault entry cover it
+  outside the draw.
+- The trimmed revision's margins are thin: +2.8 ps of setup at SS and +0.9 ps of hold at FF.
 - The eight-bank derivative: see its section.
