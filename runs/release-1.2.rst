@@ -3,7 +3,8 @@ Release 1.2 run
 
 Run ``release-1.2``: ``make signoff THREADS=7 RECORD=--record`` in a clean clone of commit
 b1f338a with an empty build folder, started at 20:58 UTC on 2026-12-22 and not interrupted. It
-built the base from the RTL of commit a446cdd to global placement, then both revisions side by
+built the base from the RTL (frozen at commit a446cdd, with the bank-count define of cf4cdeb)
+to global placement, then both revisions side by
 side to the GDS (7 threads each). For each revision it then ran ``signoff run``, the own checks
 and the hand-off views, and at the end it compared the pins. ``signoff/pending`` was committed
 empty before the run. Nothing in the clone was changed during the run.

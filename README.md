@@ -25,7 +25,7 @@ counter run), the Python reference model and the Murphi models (`model/`), const
 
 Release 1.2 is commit b1f338a, built in run release-1.2 (run record release-1.2): one
 uninterrupted `make signoff THREADS=7 RECORD=--record` in a clean clone of that commit with an
-empty build folder and `signoff/pending` committed empty, on the RTL of commit a446cdd. It built
+empty build folder and `signoff/pending` committed empty, on the RTL frozen at commit a446cdd with the bank-count define of cf4cdeb. It built
 both revisions from the RTL to the GDS, ECOs included, signed each off, ran the own checks,
 built and checked the views of each, and compared the pins. The commits after b1f338a change
 only records and documents.
@@ -83,8 +83,10 @@ eight-bank derivative below is the planned configuration.
 
 ### RTL freeze
 
-The RTL is frozen at commit a446cdd and has not changed since. An RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit a446cdd. Since then only commit cf4cdeb has touched it, adding the
+bank-count define to `rtl/dge.sv` for the eight-bank derivative; its default of 4 leaves the
+released netlist byte-equal. An RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Eight-bank derivative
 
