@@ -390,6 +390,10 @@ straps of each net east of the notch end at y = 60.02 um. Signals use M1 to M7.
      - 39.14 mW
      - 38.35 mW
      - estimate
+   * - of which the eight macros
+     - 20.93 mW
+     - 20.93 mW
+     - estimate
    * - Static IR drop, VDD, fed at the M9 straps
      - 0.94% (6.58 mV)
      - 1.03% (7.21 mV)
