@@ -195,5 +195,11 @@ Own checks, views and pins
 Release bars
 ------------
 
-``signoff run --release`` on both revisions started on the same build at 01:09 UTC, each with its
-own output folder. It had not ended when this record was written.
+``signoff run -j 7 signoff/NAME.toml --release`` on both revisions, on the same build and each
+with its own output folder, from 01:09 UTC::
+
+    SIGNOFF PASS dge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dge_trim: 31 passed; not applicable: antenna, rebuilt, levels
+
+Nothing was open, and the record check held both runs to the figures that ``make signoff`` had
+recorded.

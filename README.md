@@ -39,8 +39,8 @@ only records and documents.
 - The pin comparison passes (1,229 pins: 1,160 fixed pins unchanged, 69 DMA pins in order on the
   new edge, shift 0.000 um), the views of both revisions pass their 27 checks, and `make
   signoff` ended with status 0.
-- `signoff run --release` on both revisions was started on the same build after `make signoff`
-  and had not ended when this was written; the run record gives its result.
+- `signoff run --release` on the same build gave SIGNOFF PASS for both revisions (30 passed for
+  the base and 31 for the trimmed revision, the record check included).
 
 | target | specification | base, run release-1.2 (sign-off) |
 |---|---|---|
