@@ -56,7 +56,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -314,13 +314,16 @@ signoff-8bank:
 ci-flow: check-floorplan check-floorplan-fault early
 	signoff run -j $(THREADS) signoff/dge_trim.toml --early $(BASE_BUILD)/global/dge_scan.v
 
-# The flush counter bench needs 16.8 million core cycles to reach the counter's bit 22, so CI
-# runs it with 64 drops and make signoff at full length.
+# The RTL checks, the base's flow and the eight-bank level's flow run side by side, each with
+# THREADS threads. The flush counter bench needs 16.8 million core cycles to reach the
+# counter's bit 22, so CI runs it with 64 drops and make signoff at full length.
 ci:
+	$(MAKE) -k -j 3 ci-rtl ci-base ci-8bank
+
+ci-rtl:
 	signoff run -j $(THREADS) signoff/dge.toml -D counter_flush_drops=64 \
 		--only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) xcheck xcheck-fault hash-bench
-	$(MAKE) -j 2 ci-base ci-8bank
 
 ci-base:
 	$(MAKE) REVISION=base ci-flow

@@ -178,14 +178,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/dge.toml --only lock,design,bench,coverage,mutants` with the flush
-counter bench shortened to 64 drops, the four-state reset check and its fault run, and the hash
-bench (`make hash-bench`). Then the base and the eight-bank level go through global placement
-side by side. For the base it runs the floorplan and scan check (`scripts/check_floorplan.tcl`)
-with its fault run, and `signoff run --early` on the placed database and on the trimmed
-revision's start netlist. For the eight-bank level it runs lock, design and bench, the floorplan
-check and `signoff run --early`. On a clean clone with an empty HOME it passed in 1,391 s with
-4 threads per level, on a machine that was running two layout runs at the same time.
+It runs three jobs side by side, each with 4 threads (`THREADS`). The first runs `signoff run
+signoff/dge.toml --only lock,design,bench,coverage,mutants` with the flush counter bench
+shortened to 64 drops, the four-state reset check and its fault run, and the hash bench
+(`make hash-bench`). The second takes the base through global placement and runs the floorplan
+and scan check (`scripts/check_floorplan.tcl`) with its fault run, and `signoff run --early` on
+the placed database and on the trimmed revision's start netlist. The third runs lock, design and
+bench for the eight-bank level, takes it through global placement and runs its floorplan check
+and `signoff run --early`. On a clean clone with an empty HOME it passed in 944 s, on a machine
+that was building the eight-bank level's clock tree at the same time (run 8bank-full).
 
 Both revisions, their sign-off runs, views and the pin comparison are
 
