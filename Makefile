@@ -56,7 +56,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -212,6 +212,14 @@ layout-image: $(DATABASE)
 unit-image: $(DATABASE)
 	env DATABASE=$(DATABASE) UNITS=$(basename $(DATABASE))_units.txt $(OPENROAD) scripts/unit_map.tcl
 	python3 scripts/unit_png.py $(basename $(DATABASE))_units.txt $(basename $(DATABASE))_units.png
+
+# The filter loop's paths on the final database, for the eight-bank level's run records.
+loop-report: $(BUILD)/final.gds
+	env BUILD=$(BUILD) THREADS=$(THREADS) SDC=constraints/dge_func.sdc \
+		$(OPENROAD) scripts/loop_report.tcl > $(BUILD)/loop_report.txt 2>&1 \
+		|| { tail -n 30 $(BUILD)/loop_report.txt; exit 1; }
+	grep -E "^LOOP REPORT|^max_delay/setup group|\((MET|VIOLATED)\)$$" $(BUILD)/loop_report.txt \
+		| grep -v "slack ("
 
 # FAULT RUNS
 # Each own check must fail on a copy that its script in tests/cases/ has damaged, on the

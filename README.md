@@ -100,19 +100,42 @@ the own checks and the views. `make signoff` leaves it out. Its outline, macro r
 budget are derived in the specification (section Eight-bank level), and review rows E1 to E9
 cover them.
 
-| target | specification | eight-bank level |
+The first full pass is run 8bank-full (run record 8bank-full): `make signoff-8bank THREADS=8`
+on commit 5e42a93 to the GDS, then `signoff run` on its final database however dirty, the own
+checks and the views. Its sign-off run ended SIGNOFF FAIL with 29 checks passed and one failed,
+`record`, since `runs/signoff.csv` had no row for the level yet. A second run on the same build
+with `--record` (RECORD_RESULT) wrote the level's figures to `runs/signoff.csv`.
+
+| target | specification | eight-bank level, run 8bank-full |
 |---|---|---|
 | outline | 2:1 L, notch 30% x 40%, 50% at the start | 219.24 x 109.62 um, bounding box 24,033.1 um2 (the die-area goal, 24,034 um2, joins the locked limits after this pass) |
-| cells, instances | about 48,000 instances, twelve macros | 50,144 cells synthesized with 12 macros; 53,813 instances at global placement (run 8bank-global) |
-| function | the base's bench | bench 17 of 17, coverage 100%, mutants 29 of 30 and control 20 of 20 (run 8bank-global, flush counter bench at 64 drops) |
+| clk_core setup, func, SS | 941 ps | +10.8 ps (sign-off; `packer.p1_low[97]_reg`); TT +183.3 ps, FF +262.7 ps; shift mode +20.8 ps at SS |
+| hold, func and shift | 0 at every corner | FF +5.0 ps, TT +12.8 ps, SS +15.1 ps |
+| filter update loop | one cycle, eight banks | +97.4 ps at SS from bank 0's read data to the hit register, on the routed SPEF (`make REVISION=8bank loop-report`), against 160 ps of margin in the budget |
+| clock slew (TT), port skew (SS) | at most 60 ps; within 30 ps | 41.8 ps; 18.1 ps |
+| cells, instances | about 48,000 instances, twelve macros | 50,132 cells synthesized with 12 macros; 63,755 instances in the final database (52,430 without buffers: 2,164 hold buffers, 1,402 input delay cells, 3,511 repair, 2,177 tree, 2,071 balancing), 33% over the plan |
+| utilization | 50% at the start | 49.99% at the floorplan; 60.2% of the 17,080 um2 free core in `check_floorplan`, over its limit of 60% |
+| static IR drop, power | 3% per rail; not specified | 0.94% (6.58 mV); 49.10 mW in the workload at TT, 29.41 mW of it the macros (an estimate) |
+| DRC, LVS, routing | clean | DRC 0, LVS 7 of 7, router 0 violations, 468,526 um of wire |
+| function | the base's bench | bench 17 of 17, coverage 100%, mutants 29 of 30, control mutants 20 of 20 with the flush counter bench at full length, gate-level simulation 24 of 24, equivalence 6 of 6 |
 | throughput | one digest per core cycle | 1,000 digests per 1,000 cycles |
-| setup at global placement | 941 ps | +38.5 ps at SS, ideal clocks (run 8bank-global) |
-| floorplan check, early sign-off | as the base | `check_floorplan` 63 of 63; `signoff run --early` 5 of 5 on the placed database |
+| own checks | as the base | `xcheck` and `scan-shift` (ten chains) pass; `check_floorplan` fails 1 of 63 items (utilization) and `clock_report` 1 of 29 (below); the views pass their 27 checks |
 
-Open on the derivative: its clock tree, routing, ECO, GDS and sign-off have not been run yet;
-the hash placed east of the bank row, not over the spine that the plan wants (run record
-8bank-global); the planned instance count is passed at global placement already; and it has
-no trimmed revision (review row E1).
+Open on the derivative:
+
+- `check_floorplan` utilization: 60.2% of the free core after routing, against the accepted 47
+  to 60%. The 2,071 balancing buffers (2.6 times the base's) and 3,566 hold and input delay
+  cells came in after placement.
+- `clock_report` macro_early: type buffer 2's write clock arrives 1.4 ps after the clk_core
+  register mean at SS (12.8 ps ahead at FF); the four write clocks lie from 1.2 ps ahead to 1.4
+  ps after, where the base's are 13.5 to 14.2 ps ahead.
+- The instance count is 33% over the plan's 48,000.
+- The hash sits east of the bank row, not over the spine that the plan wants (review row E4);
+  its paths into the filter have +565.5 ps at SS.
+- There is no trimmed eight-bank revision (review row E1), and `signoff run --release` was not
+  run on this level.
+
+These rows stand in `signoff/pending` under the level's name.
 
 ## Release notes
 
@@ -216,6 +239,7 @@ at other counts. `RECORD=--record` writes the figures to `runs/signoff.csv`.
 | `make layout-image` | a picture of a database (`VIEW=routing` for the wiring) |
 | `make unit-image` | a picture of a placed database with each unit's cells in their own colour |
 | `make hash-bench` | the hash's unit bench on its own |
+| `make loop-report` | the filter loop's worst paths at SS on a final database and its SPEF (`REVISION=8bank` for the eight-bank level), a report with no verdict |
 | `make signoff-8bank` | the eight-bank level to the GDS, its sign-off run, own checks and views |
 | `make model` | the Murphi models (outside CI) |
 
