@@ -208,38 +208,46 @@ Eight-bank level of the specification), which read only the requirements and the
        less than one pair's 512 mark flops (186.6 um2) before the lookup and clear logic, so the
        band's cap pushes overflow toward the channel mouths.
      - moderate
-     - Not changed before the first placement. At global placement the filter fills the channels
-       and the band above them, and no packer cell sits in a channel (unit picture).
-     - run 8bank-global; global route congestion of the first full pass
+     - Not changed. At global placement and on the final database the filter fills the channels
+       and the band above them, and no packer cell sits in a channel (unit pictures). The first
+       full pass routed globally with no overflow (29.27% of the tracks) and in detail with 0
+       violations.
+     - runs 8bank-global and 8bank-full
    * - E3
      - The hit bit's 59 ps for 41.1 um are two buffer delays without wire; run base-aim gave
        16.3 ps of wire for one 25 um crossing, so about 30 ps and the clock derate are missing
        from the margin.
      - moderate
-     - The margin is read as about 130 ps until the routed loop paths are measured.
-     - run 8bank-global (+38.5 ps worst setup at SS on placement parasitics, ideal clocks); the
-       first full pass's routed paths
+     - The margin is read as about 130 ps until the routed loop paths are measured. On the routed
+       database the worst path from a bank's read data (bank 0, the westmost) reaches the hit
+       register with +97.4 ps at SS, against 160 ps of margin in the budget.
+     - run 8bank-full (``make REVISION=8bank loop-report``)
    * - E4
      - The hash's place rests on the pull of its loads, which left it 100 um east of the four-bank
        row; the bank enables feed clock gates aimed early, so they have about 662 ps, not 742.
      - moderate
-     - Seen at global placement: the hash sits east of the bank row, beside the type buffers
-       (x of about 105 to 150 um), not over the spine. Its paths met timing there, so no fixed
-       anchor was added before the full pass.
-     - run 8bank-global (unit picture, worst setup +38.5 ps)
+     - Seen at global placement and on the final database: the hash sits east of the bank row,
+       beside the type buffers (nine in ten cells at x of about 116 to 177 um), not over the spine.
+       No anchor was added: on the routed database the worst path from a hash register into the
+       filter ends at bank 0's slice with +565.5 ps at SS.
+     - runs 8bank-global and 8bank-full (unit pictures, ``make REVISION=8bank loop-report``)
    * - E5
      - Twelve macros raise the macro allowance to 20 mW, and one bank read and written every cycle
        draws about 11 mA where the bank grids were sized for 5 mA.
      - moderate
      - The power and static IR checks of the full pass judge the twelve-macro grid with the
-       workload's activity; a single-bank stream is not simulated.
-     - sign-off power and IR of the first full pass
+       workload's activity; a single-bank stream is not simulated. In the first full pass both
+       passed, with a static drop of 0.89% on VDD and 0.94% on VSS against 3%.
+     - sign-off power and IR, run 8bank-full
    * - E6
      - The buffer row's evidence (-12.1 ps against -29.8 ps at global route) comes from the trimmed
        four-bank outline, which had 35 um under the notch; this outline has 64.7 um.
      - minor
      - The level's own global route paths from the queue head to the buffers' write data decide.
-     - the first full pass's global route
+       In the first full pass that path was the worst at global route (-9.0 ps at SS, from
+       ``record_queue.head[1]_reg`` to type buffer 0) and met on the routed extraction; the final
+       database has +13.4 ps there.
+     - run 8bank-full
    * - E7
      - The west pins span 40.9 um where 118 pins at 0.288 um span 33.7 um, and the run's centre is
        not the edge's.

@@ -286,3 +286,13 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (kit deck and router)
      - 55,097 and 54,276 instances
      - release-1.2.rst
+   * - 8bank-full
+     - make signoff-8bank of commit 5e42a93 at 8 threads, the eight-bank level to GDS, sign-off,
+       own checks, views
+     - +10.8 ps (sign-off; SIGNOFF FAIL on ``record`` alone, 29 passed)
+     - 0
+     - +5.0 ps
+     - 0 (29.27% of tracks)
+     - 0 (kit deck and router)
+     - 63,755 instances, 60.2% of the 17,080 um2 free core
+     - 8bank-full.rst

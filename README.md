@@ -104,7 +104,7 @@ The first full pass is run 8bank-full (run record 8bank-full): `make signoff-8ba
 on commit 5e42a93 to the GDS, then `signoff run` on its final database however dirty, the own
 checks and the views. Its sign-off run ended SIGNOFF FAIL with 29 checks passed and one failed,
 `record`, since `runs/signoff.csv` had no row for the level yet. A second run on the same build
-with `--record` (RECORD_RESULT) wrote the level's figures to `runs/signoff.csv`.
+with `--record` writes the level's figures to `runs/signoff.csv`.
 
 | target | specification | eight-bank level, run 8bank-full |
 |---|---|---|
