@@ -133,7 +133,8 @@ Sign-off
             error run: runs/signoff.csv has no row for dge_8bank: run once with --record, and commit it
 
 Every other check passed, in both modes and at every corner. The record check fails on a level
-that has no row in ``runs/signoff.csv``; a second run on the same build wrote it (below).
+that has no row in ``runs/signoff.csv``; a second run on the same build wrote it (below) and
+passed.
 
 .. list-table:: Sign-off figures, run 8bank-full
    :header-rows: 1
@@ -174,7 +175,22 @@ Record run
 ~~~~~~~~~~
 
 ``signoff run -j 7 signoff/dge_8bank.toml --record --out build/signoff/dge_8bank-record`` on the
-same build, from 06:38 UTC, writes the level's figures to ``runs/signoff.csv``.
+same build, from 06:38 UTC to 07:38 UTC::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dge_8bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures equal the first run's, the RTL simulation's wall time aside (setup +10.84 ps, hold +4.99 ps, 49.10 mW, 468,526 um of wire,
+50,132 synthesized cells), and ``runs/signoff.csv`` holds them for the level's later runs.
+
+Misses
+------
+
+Signoff passes every check of the level, so the misses stand in ``signoff/pending`` under the
+project's own keys, with their figures: ``own-dge_8bank:check_floorplan:utilization`` (60.2%),
+``own-dge_8bank:clock_report:macro_early`` (type buffer 2's write clock 1.4 ps after the mean),
+``plan-dge_8bank:instances`` (63,755 against about 48,000), ``plan-dge_8bank:hash_place`` (east
+of the row, review row E4) and ``plan-dge_8bank:trimmed`` (review row E1).
 
 Own checks and views
 --------------------

@@ -13,6 +13,20 @@ dge,setup_slack_ns,0.004693
 dge,synth_cells,44823
 dge,timed_endpoints,46478
 dge,wire_length_um,415560
+dge_8bank,bench_digests_per_kcycle,1000
+dge_8bank,cell_area_um2,10166.6
+dge_8bank,core_area_um2,23327.4
+dge_8bank,die_area_um2,24033.1
+dge_8bank,excepted_endpoints,2240
+dge_8bank,exceptions,26
+dge_8bank,hold_slack_ns,0.004993
+dge_8bank,max_delays_ns,0.941
+dge_8bank,period_ns,0.941
+dge_8bank,power_mw,49.0997
+dge_8bank,setup_slack_ns,0.01084
+dge_8bank,synth_cells,50132
+dge_8bank,timed_endpoints,52786
+dge_8bank,wire_length_um,468526
 dge_trim,bench_digests_per_kcycle,1000
 dge_trim,cell_area_um2,8771.59
 dge_trim,core_area_um2,17384

@@ -104,7 +104,9 @@ The first full pass is run 8bank-full (run record 8bank-full): `make signoff-8ba
 on commit 5e42a93 to the GDS, then `signoff run` on its final database however dirty, the own
 checks and the views. Its sign-off run ended SIGNOFF FAIL with 29 checks passed and one failed,
 `record`, since `runs/signoff.csv` had no row for the level yet. A second run on the same build
-with `--record` writes the level's figures to `runs/signoff.csv`.
+with `--record` wrote the level's 14 figures to `runs/signoff.csv` and gave **SIGNOFF PASS
+dge_8bank: 29 passed** (record not applicable in the run that writes it). The level is not
+released: the own checks below have misses, and `signoff run --release` was not run on it.
 
 | target | specification | eight-bank level, run 8bank-full |
 |---|---|---|
@@ -135,7 +137,9 @@ Open on the derivative:
 - There is no trimmed eight-bank revision (review row E1), and `signoff run --release` was not
   run on this level.
 
-These rows stand in `signoff/pending` under the level's name.
+Signoff passes every check of the level, so these rows stand in `signoff/pending` under the
+project's own keys `own-dge_8bank` (own checks) and `plan-dge_8bank` (the plan), which no
+configuration of signoff judges.
 
 ## Release notes
 
