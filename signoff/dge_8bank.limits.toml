@@ -90,3 +90,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_digests_per_kcycle"  # workload: digests accepted per 1,000 core cycles, all four links valid
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"              # outline at 50% starting utilization: 219.24 x 109.62 um bounding box, 24,033.1 um2
+max = 24034
