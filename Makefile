@@ -5,6 +5,10 @@
 REVISION ?= base
 BASE_BUILD := build/dge
 DESIGN_JSON := design.json
+STAGE_REVISION = $(REVISION)
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+TREE_SCRIPTS := flow/tree.tcl
+CTS_SCRIPTS := flow/cts.tcl
 ifeq ($(REVISION),trim)
 LEVEL := dge_trim
 BUILD ?= build/dge_trim
@@ -21,15 +25,28 @@ BUILD ?= build/dge_8bank
 START_NETLIST := $(BUILD)/synth/dge.v
 START_INPUTS :=
 DESIGN_JSON := design_8bank.json
+TREE_SCRIPTS := flow/tree.tcl flow/tree_8bank.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/cts_8bank.tcl
+else ifeq ($(REVISION),8bank_trim)
+LEVEL := dge_8bank_trim
+BASE_BUILD := build/dge_8bank
+BUILD ?= build/dge_8bank_trim
+START_NETLIST := $(BASE_BUILD)/global/dge_scan.v
+START_INPUTS := $(START_NETLIST) $(BASE_BUILD)/global/scan_chains.txt $(BASE_BUILD)/floorplan/dge.odb
+DESIGN_JSON := design_8bank.json
+STAGE_REVISION = trim
+FLOORPLAN_SCRIPT := flow/floorplan_8bank_trim.tcl
+TREE_SCRIPTS := flow/tree.tcl flow/tree_8bank.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/cts_8bank.tcl
 else
-$(error REVISION must be base, trim or 8bank)
+$(error REVISION must be base, trim, 8bank or 8bank_trim)
 endif
 CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 4
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME := /usr/bin/time
-STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(REVISION) THREADS=$(THREADS) \
+STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(STAGE_REVISION) THREADS=$(THREADS) \
 	NETLIST=$(START_NETLIST) SDC=constraints/dge_func.sdc
 
 # STAGE STAMPS
@@ -37,15 +54,15 @@ STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(REVISION) TH
 # file dates reruns nothing that the cached build already holds.
 STAMPS := $(BUILD)/stamps
 SYNTH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/synth $(DESIGN_JSON) flow/synth.tcl $(wildcard rtl/*.sv))
-FLOORPLAN_STAMP := $(shell scripts/stamp.sh $(STAMPS)/floorplan flow/setup.tcl flow/floorplan.tcl \
+FLOORPLAN_STAMP := $(shell scripts/stamp.sh $(STAMPS)/floorplan flow/setup.tcl $(FLOORPLAN_SCRIPT) \
 	flow/pdn.tcl flow/scan_insert.tcl $(START_INPUTS))
 GLOBAL_STAMP := $(shell scripts/stamp.sh $(STAMPS)/global flow/setup.tcl flow/global.tcl \
 	flow/scan_insert.tcl constraints/dge_func.sdc)
 PLACE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/place flow/setup.tcl flow/place.tcl \
 	constraints/dge_func.sdc)
-TREE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/tree flow/setup.tcl flow/tree.tcl \
+TREE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/tree flow/setup.tcl $(TREE_SCRIPTS) \
 	constraints/dge_func.sdc)
-CTS_STAMP := $(shell scripts/stamp.sh $(STAMPS)/cts flow/setup.tcl flow/cts.tcl \
+CTS_STAMP := $(shell scripts/stamp.sh $(STAMPS)/cts flow/setup.tcl $(CTS_SCRIPTS) \
 	flow/clock_balance.tcl constraints/dge_func.sdc)
 GRT_STAMP := $(shell scripts/stamp.sh $(STAMPS)/grt flow/setup.tcl flow/grt.tcl \
 	constraints/dge_func.sdc)
@@ -56,7 +73,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -77,7 +94,7 @@ floorplan: $(BUILD)/floorplan/dge.odb
 $(BUILD)/floorplan/dge.odb: $(FLOORPLAN_STAMP) $(if $(START_INPUTS),,$(START_NETLIST))
 	mkdir -p $(BUILD)/floorplan
 	$(TIME) -o $(BUILD)/floorplan/time.txt -f "floorplan: %e s" \
-		$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+		$(STAGE_ENV) $(OPENROAD) $(FLOORPLAN_SCRIPT) > $(BUILD)/floorplan/floorplan.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/floorplan/floorplan.log; exit 1; }
 	cat $(BUILD)/floorplan/time.txt
 	grep -E "^Outline|^Base free|^Strip|^Trimmed|^Design area|^Scan swap" $(BUILD)/floorplan/floorplan.log
@@ -110,7 +127,7 @@ tree: $(BUILD)/tree/dge.odb
 $(BUILD)/tree/dge.odb: $(TREE_STAMP) $(BUILD)/place/dge.odb
 	mkdir -p $(BUILD)/tree
 	$(TIME) -o $(BUILD)/tree/time.txt -f "tree: %e s" \
-		$(STAGE_ENV) $(OPENROAD) flow/tree.tcl > $(BUILD)/tree/tree.log 2>&1 \
+		$(STAGE_ENV) $(OPENROAD) $(lastword $(TREE_SCRIPTS)) > $(BUILD)/tree/tree.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/tree/tree.log; exit 1; }
 	cat $(BUILD)/tree/time.txt
 	grep -E "^legal " $(BUILD)/tree/tree.log
@@ -121,7 +138,7 @@ cts: $(BUILD)/cts/dge.odb
 $(BUILD)/cts/dge.odb: $(CTS_STAMP) $(BUILD)/tree/dge.odb
 	mkdir -p $(BUILD)/cts
 	$(TIME) -o $(BUILD)/cts/time.txt -f "cts: %e s" \
-		$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+		$(STAGE_ENV) $(OPENROAD) $(lastword $(CTS_SCRIPTS)) > $(BUILD)/cts/cts.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/cts/cts.log; exit 1; }
 	cat $(BUILD)/cts/time.txt
 	grep -E "^(balanced|repaired) |^(ss max|ff min) " $(BUILD)/cts/cts.log
@@ -313,9 +330,20 @@ signoff-base:
 signoff-trim:
 	$(MAKE) REVISION=trim level-signoff
 
-# The eight-bank level is built and signed off on its own, and make signoff leaves it out.
+# The eight-bank levels, built and signed off the same way. make signoff leaves them out.
 signoff-8bank:
+	$(MAKE) REVISION=8bank global
+	status=0; \
+	$(MAKE) -k -j 2 signoff-8bank-base signoff-8bank-trim || status=1; \
+	$(MAKE) pin-compare BASE_DEF=build/dge_8bank/final.def TRIM_DEF=build/dge_8bank_trim/final.def \
+		|| status=1; \
+	exit $$status
+
+signoff-8bank-base:
 	$(MAKE) REVISION=8bank level-signoff
+
+signoff-8bank-trim:
+	$(MAKE) REVISION=8bank_trim level-signoff
 
 # CONTINUOUS INTEGRATION
 # The trimmed revision's constraints are held to the limits on its start netlist.
@@ -337,10 +365,12 @@ ci-base:
 	$(MAKE) REVISION=base ci-flow
 
 # The eight-bank level's bench runs at its own bank count, and its flow stops at global
-# placement too.
+# placement too. Its trimmed revision's constraints are held to the limits on the same start
+# netlist.
 ci-8bank:
 	signoff run -j $(THREADS) signoff/dge_8bank.toml --only lock,design,bench --out build/signoff/ci-8bank
 	$(MAKE) REVISION=8bank check-floorplan early
+	signoff run -j $(THREADS) signoff/dge_8bank_trim.toml --early build/dge_8bank/global/dge_scan.v
 
 # HASH BENCH
 # The hash's own bench, outside the sign-off command, whose mutants never reach a bench of a
