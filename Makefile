@@ -73,7 +73,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -278,6 +278,13 @@ pin-compare-fault:
 	grep "^DIFF order: .* holds dma_tx_valid, the base has dma_tx_data\[3\]$$" $(FAULT)/pins.log
 	grep "^DIFF order: .* holds dma_tx_data\[3\], the base has dma_tx_valid$$" $(FAULT)/pins.log
 	tail -n 1 $(FAULT)/pins.log
+
+# RELEASE 1.2 STAGE STAMPS
+# The four-bank revisions' stage inputs must stay byte-equal to release 1.2's. The trimmed
+# revision's floorplan stamp also hashes the base's scanned netlist, so the base's global
+# placement must be the release's (run release-1.2 placed it with 7 threads).
+release-stamps:
+	scripts/release_stamps.sh compare runs/release-1.2/stamps.txt
 
 # FOUR-STATE AND SCAN SIMULATIONS
 # The scan check takes the final netlist and the chain order written at global placement.
