@@ -73,7 +73,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report hash-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -237,6 +237,13 @@ loop-report: $(BUILD)/final.gds
 		|| { tail -n 30 $(BUILD)/loop_report.txt; exit 1; }
 	grep -E "^LOOP REPORT|^max_delay/setup group|\((MET|VIOLATED)\)$$" $(BUILD)/loop_report.txt \
 		| grep -v "slack ("
+
+# The hash's F0 fields into the bank slices: slack, routed wire and switching power.
+hash-report: $(BUILD)/final.gds
+	env BUILD=$(BUILD) THREADS=$(THREADS) SDC=constraints/dge_func.sdc \
+		$(OPENROAD) scripts/hash_report.tcl > $(BUILD)/hash_report.txt 2>&1 \
+		|| { tail -n 30 $(BUILD)/hash_report.txt; exit 1; }
+	grep -E "^HASH|^bank [0-7] |nets .* um|mW of" $(BUILD)/hash_report.txt
 
 # FAULT RUNS
 # Each own check must fail on a copy that its script in tests/cases/ has damaged, on the

@@ -226,11 +226,13 @@ Eight-bank level of the specification), which read only the requirements and the
      - The hash's place rests on the pull of its loads, which left it 100 um east of the four-bank
        row; the bank enables feed clock gates aimed early, so they have about 662 ps, not 742.
      - moderate
-     - Seen at global placement and on the final database: the hash sits east of the bank row,
-       beside the type buffers (nine in ten cells at x of about 116 to 177 um), not over the spine.
-       No anchor was added: on the routed database the worst path from a hash register into the
-       filter ends at bank 0's slice with +565.5 ps at SS.
-     - runs 8bank-global and 8bank-full (unit pictures, ``make REVISION=8bank loop-report``)
+     - The hash stays where the placer puts it, and the specification says so (Eight-bank
+       floorplan). Its H1 registers sit east of the bank row, and the placer pulls the 69 F0 field
+       registers to the row's east end (x = 93 to 129 um). On the routed database their paths into
+       the bank slices have +19.4 ps at SS and into the slices' clock gates +197.8 ps. The
+       +565.5 ps read before was the H1 to H2 step. The fields' nets carry 22,774 um of wire
+       (4.9%) and 0.63 mW of the workload's switching power (1.3% of the block).
+     - run 8bank-full (``make REVISION=8bank hash-report``, runs/8bank-full/hash_report.txt)
    * - E5
      - Twelve macros raise the macro allowance to 20 mW, and one bank read and written every cycle
        draws about 11 mA where the bank grids were sized for 5 mA.

@@ -12,10 +12,12 @@ partition boundary would only add budgets across the filter loop and the packer,
 most need to place freely. The parameter ``FILTER_BANKS`` sets the filter size, 4 banks (512
 entries) or 8 banks (1,024 entries), at the same throughput. Trial synthesis gave 54,278 cells with
 8 banks and each unit kept as a module, and 44,831 cells with 4 banks synthesized flat (run record
-trial-synthesis). We build 4 banks, synthesized flat, which comes nearest the planned 48,000
-instances once the tree, repair and hold buffers are added. The block therefore has eight macros:
-four filter banks and four type buffers. Register names keep their unit path, which the synthesis
-report uses to count flops by unit.
+trial-synthesis). The requirements' figure of about 48,000 instances was an estimate made before
+trial synthesis, and no layout reaches it. We build the released revisions with 4 banks,
+synthesized flat, which came nearest it. They therefore have eight macros: four filter banks and
+four type buffers. The eight-bank level keeps the planned eight banks, and its instance budget is
+derived class by class from the runs under Eight-bank outline. Register names keep their unit
+path, which the synthesis report uses to count flops by unit.
 
 Ports, protocols, registers and the rules that the testbench checks are given in the Bocaccio-DGE
 interface document and are not repeated here.
@@ -811,6 +813,98 @@ to the site (0.054 um) and its y to half a row (0.27 um).
 The die area goal of the level is its bounding box, 24,034 um2 rounded up. On the floorplan
 database the floorplan check reads 50.8% of the free area, with tie cells and taps.
 
+The level's synthesis report counts 50,144 cells, the 12 macros included. The 50,132 standard
+cells, which are sign-off's cell figure, hold 12,622 flops, 127 clock gates, 2 tie cells and 4,184
+buffers. Global placement removes 4,174 of these buffers and buffers the nets again, and the
+floorplan puts a tie cell on every tied pin, so 45,956 synthesized cells reach the layout.
+Sign-off's size check counts the netlist without buffers and tie cells, 45,946 cells.
+
+The flow adds everything else. The table below gives each class a budget that the final database
+of a run must stay within, fillers and decaps aside. Each count comes from the stage databases of
+a run, by instance name and by the stage that added the instance. The ECO stage's hold buffers
+are therefore counted as ECO cells, and the buffers that the resizer names after slew and fanout
+repair as repair buffers. Run release-1.2 placed one netlist on two outlines, and the ratio of
+its trimmed count to its base count gives each class a spread, the ratio's distance from 1. The
+budget of the eight-bank level is the count of run 8bank-full raised by that spread. The trimmed
+eight-bank revision will place the same netlist on nine tenths of the free area, so its column
+scales the count by the ratio first and then adds the spread. Classes fixed by the netlist or the
+floorplan carry no margin, and the others are rounded up to ten.
+
+.. list-table:: Instance budget of the eight-bank level, fillers and decaps aside
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Class
+     - Eight-bank level
+     - Trimmed eight-bank revision
+     - Derived from
+   * - Synthesized cells kept
+     - 45,960
+     - 45,960
+     - 45,956 in run 8bank-full. The release-1.2 revisions kept 41,279 and 41,277 cells of one
+       netlist.
+   * - Macros
+     - 12
+     - 12
+     - eight banks and four type buffers
+   * - Tie cells
+     - 821
+     - 821
+     - one per tied pin of the netlist, 821 in run 8bank-full (541 in both release-1.2
+       revisions)
+   * - Taps and end caps
+     - 3,715
+     - 3,940
+     - 855 taps and 2,860 end caps on this floorplan (run 8bank-full). The trimmed column
+       scales them by 1.058 (release-1.2: 2,686 against 2,538) until its floorplan is drawn.
+   * - Port buffers
+     - 1,213
+     - 1,213
+     - 1,098 input, 105 output and 10 scan input buffers, the same in every run
+   * - Repair buffers from global placement to global route (slew, fanout and setup)
+     - 4,310
+     - 4,180
+     - 4,180 in run 8bank-full, 3,704 and 3,593 in release-1.2 (ratio 0.970, spread 3.0%)
+   * - Clock tree buffers
+     - 2,350
+     - 2,170
+     - 2,177, release-1.2 1,858 and 1,718 (0.925, 7.5%)
+   * - Clock balancing buffers
+     - 940
+     - 880
+     - 881 at the base's 0.0698 a register (782 for 11,203 registers in release-1.2) for this
+       level's 12,622 registers, release-1.2 782 and 736 (0.941, 5.9%). Run 8bank-full had 2,071.
+   * - Input delay cells
+     - 1,460
+     - 1,510
+     - 1,402, release-1.2 1,093 and 1,132 (1.036, 3.6%)
+   * - Hold buffers of the clock tree and global route stages
+     - 2,100
+     - 1,060
+     - 1,399, release-1.2 1,325 and 667 (0.503, 49.7%)
+   * - ECO cells (hold and slew buffers on the routed extraction)
+     - 870
+     - 810
+     - 809, release-1.2 756 and 705 (0.933, 6.7%)
+   * - Total
+     - 63,751
+     - 62,556
+     - 63,755 in run 8bank-full, release-1.2 55,097 and 54,276
+
+- The balancing class is budgeted at the base's count per register, on the change to the
+  eight-bank clock tree that is now reducing it. In run 8bank-full the tree builder left the
+  ``clk_core`` registers 106.0 ps apart and the balancing took 2,071 buffers, 1,131 over the
+  class budget. Until that change lands the class stays over, and the run's 63,755 instances are
+  4 over the level's total.
+- Resizing changes masters and not the count. Run 8bank-full made 519 changes of master between
+  its stage databases (release-1.2 639 and 288).
+- The hold buffers spread most. At the clock tree and global route stages the trimmed revision
+  took half as many as the base, and about as many in the ECO, so the trimmed column of that
+  class rests on this one pair of runs.
+- The total is the sum of the class budgets. With the balancing at 881 and every other class as
+  in run 8bank-full, a run would count 62,565 instances, 1,186 inside it. In release-1.2 the
+  classes moved both ways and the total by 1.5%.
+
 Pins keep the base's edges, order, layers and pitches, and each run is centred on its edge as in
 the base.
 
@@ -887,14 +981,36 @@ floorplan is drawn around that wire.
   farthest hit bit runs 41.1 um along the row above M4 and passes the inner pair's channel, where
   it can be buffered. With the verdict over the middle of a closed row, that bit would climb out
   of its channel and run about 70 um.
-- Hash. In run release-1.1 the placer put the hash under the notch, at about x = 120 to 170 um,
-  some 100 um east of the four-bank row (its unit picture). Its F0 fields (signature, time, type,
-  window floor, row and the bank enables, about 80 bits) go to every bank slice. The same distance
-  east of this row, near x = 210 um, they would cross about 195 um to bank 0. We want the hash's CRC
-  stages over the spine, north of the marks, where the farthest slice is about 70 um away. The
-  floorplan cannot fix this, because a placement region stops the global placer (run record
-  trim-floorplan), so it rests on the pull of the eight slices' F0 loads. The unit picture at global
-  placement must show it. The hash's record delay registers may move east toward the record queue,
+- Hash. The hash stays where the placer puts it, with no region or anchor. A placement region
+  stops the global placer (run record trim-floorplan), and the routed layout shows that the F0
+  fields close without one. In run 8bank-full eight in ten H1 registers lie east of the bank row,
+  at x = 118 to 180 um, and eight in ten record delay registers beside the record queue, at
+  x = 168 to 192 um. The placer pulls the 69 F0 field registers (index, signature, time, type and
+  valid) west to the row's east end, eight in ten at x = 93 to 129 um, so the fields run about
+  100 um along the row to bank 0 instead of 41 um from the spine. Synthesis names these
+  registers after the filter's ports (``filter.banks[0].slice.digest_*``, ``filter.bank_f0``),
+  so the unit pictures count them as filter. ``scripts/hash_report.tcl`` measured them on the
+  final database with its routed SPEF:
+
+  - Setup at SS from the F0 field registers into the bank slices is +19.4 ps at worst, on bank
+    2's mark lookup through eight repeaters, whose capture clock arrives 63.2 ps before the
+    launch. Banks 0 to 2 have +19.4 to +22.4 ps, banks 3 to 7 +31.6 to +34.2 ps, and the
+    slices' clock gates at least +197.8 ps, where the block's worst path has +10.8 ps. The
+    +565.5 ps from the hash's registers into the filter is the H1 to H2 step, which ends at
+    these registers.
+  - The 508 nets that carry the fields from their registers through the repeater trees have
+    22,774 um of wire, 4.9% of the block's 468,525 um. With the logic up to the next registers
+    there are 4,103 nets and 32,663 um.
+  - With the tool's default activity at TT, the drivers of the 4,103 nets take 2.16 mW and those
+    of the 508 nets 1.10 mW, of 41.16 mW switching. Sign-off's power table of the same run, with
+    the workload's activity, gives them 0.63 and 0.47 mW. The 0.63 mW are 8.1% of the cells'
+    switching power and 1.3% of the block's 49.10 mW.
+
+  The fields therefore meet setup with more slack than the block's worst path, and they cost a
+  twentieth of the wire and about 1% of the power. In the four-bank base (run release-1.2) the
+  same registers lie at x = 61 to 141 um, and the fields have +38.6 ps and 14,979 um of
+  distribution wire. No layout with the hash over the spine was built, so what that place would
+  save is not measured. The hash's record delay registers may move east toward the record queue,
   as the filter's record registers do.
 - Type buffers. Both pairs sit at the east end of the row, their end 36 um inside the east edge,
   as in the trimmed floorplan. There they gave -12.1 ps at global route, against -29.8 ps beside
