@@ -6,7 +6,10 @@ ASAP7 with an L-shaped outline, a 2:1 rectangle of 203.04 x 101.52 um with its n
 notched (60.91 x 40.50 um) around the pipeline's deparser. Stage links enter on the north edge,
 the DMA link leaves on the east edge below the notch, and everything else is on the west edge.
 Ports, protocols and registers are given in the Bocaccio-DGE interface document. Two revisions
-ship, the base and a trimmed one, with the same netlist and ports (see Revisions below).
+ship, the base and a trimmed one, with the same netlist and ports (see Revisions below). Release
+2.0 will ship the eight-bank revisions ``dge_8bank`` and ``dge_8bank_trim``, which have the same
+ports and pin order in outlines of their own. They are not released, and they are described under
+Eight-bank revisions at the end of this note.
 
 Figures are marked with the run that measured them. Release 1.2 is commit b1f338a, built in run
 release-1.2 (one clean ``make signoff THREADS=7``). Both revisions are signed off there:
@@ -464,3 +467,208 @@ layouts at other thread counts, so the same count rebuilds the same databases.
      - The base revision's views in ``build/dge/views``
    * - ``make views REVISION=trim``
      - The trimmed revision's views in ``build/dge_trim/views``
+
+Eight-bank revisions
+--------------------
+
+``dge_8bank`` has eight filter banks and twelve ``fakeregfile_128x64`` macros, with the function,
+ports, pin order, clocks, port budgets and resets of ``dge`` and ten scan chains on the same
+clocks. Its outline is a 2:1 rectangle of 219.24 x 109.62 um with its north-east corner notched
+(65.77 x 43.74 um), as in the abstract of run 8bank-full. It was built to the GDS once, in run
+8bank-full, with its views, and every figure below for it comes from that run.
+It is not signed off, because two of the project's own checks fail on it (see the Bocaccio-DGE
+levels document), and it is not released.
+
+``dge_8bank_trim`` is the trimmed eight-bank revision. It has not been built yet, so it has no
+outline, views or figures. Its pins, like the four-bank trimmed revision's, must keep the north
+and west coordinates of ``dge_8bank`` and move the DMA pins to its own east edge in the same order
+and pitch.
+
+Eight-bank views
+~~~~~~~~~~~~~~~~
+
+``make REVISION=8bank views`` writes the views into ``build/dge_8bank/views``, with the same files
+and checks as the four-bank revisions. In run 8bank-full they passed their 27 checks.
+
+.. list-table:: Views of the eight-bank revisions
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - File
+     - Contents
+     - ``dge_8bank``, run 8bank-full
+     - ``dge_8bank_trim``
+   * - ``dge.odb``
+     - Routed OpenROAD database
+     - 186.3 MB
+     - not built
+   * - ``dge.gds``
+     - GDS of the block. The twelve ``fakeregfile_128x64`` cells are empty, as in the base.
+     - 95.8 MB
+     - not built
+   * - ``dge.lef``
+     - Abstract with 1,227 signal pins, ``VDD`` and ``VSS`` as M9 straps, two obstruction
+       rectangles a layer over the L
+     - 202 kB
+     - not built
+   * - ``dge_ss.lib``, ``dge_tt.lib``, ``dge_ff.lib``
+     - Timing models of the functional mode, one per corner
+     - 771 kB each
+     - not built
+   * - ``dge.v``
+     - Netlist without fillers, decaps and taps (60,040 instances)
+     - 8.3 MB
+     - not built
+   * - ``dge_ss.spef``, ``dge_tt.spef``, ``dge_ff.spef``
+     - Parasitics of the routed layout, the same extraction in each
+     - 119.8 MB each
+     - not built
+   * - ``dge_func.sdc``, ``dge_shift.sdc``
+     - Constraints of each mode
+     - 545 kB and 550 kB
+     - not built
+   * - ``dge_pins.csv``
+     - Pin order
+     - 55 kB
+     - not built
+
+Eight-bank pins
+~~~~~~~~~~~~~~~
+
+The pins keep the base's edges, order, layers and pitches, and each run is centred on its edge as
+in the base, so every coordinate differs from the base's. The order along each edge is the one
+given under Pins above. The figures are from the pin file of run 8bank-full.
+
+.. list-table:: Pins of ``dge_8bank``, run 8bank-full
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Edge
+     - Pins
+     - Layer
+     - Centres
+   * - North
+     - 1,040
+     - M5
+     - y = 109.320 um, x = 26.844 to 126.588 um, pitch 0.096 um
+   * - West
+     - 118
+     - M4
+     - x = 0.300 um, y = 46.764 to 87.660 um, ``clk_core`` at y = 54.828 um
+   * - East, below the notch
+     - 69
+     - M4
+     - x = 218.940 um, y = 19.692 to 45.804 um, pitch 0.384 um
+
+``dge_8bank_trim`` has no pin file, because it has not been built.
+
+Eight-bank clocks
+~~~~~~~~~~~~~~~~~
+
+Insertion delay is measured as for the four-bank revisions. The ideal-edge rows come from the
+sessions that wrote the timing models, and the ``BUFx2_ASAP7_75t_L`` rows are sign-off's mean
+clock arrival.
+
+.. list-table:: Insertion delay of ``dge_8bank``, run 8bank-full
+   :header-rows: 1
+   :widths: 20 32 16 16 16
+
+   * - Clock
+     - Drive at the pin
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - ideal edge
+     - 355.8 ps
+     - 277.2 ps
+     - 232.5 ps
+   * - ``clk_core``
+     - ``BUFx2_ASAP7_75t_L``
+     - 420.9 ps
+     - 314.4 ps
+     - 256.2 ps
+   * - ``dma_clk``
+     - ideal edge
+     - 268.3 ps
+     - 211.2 ps
+     - 179.1 ps
+   * - ``dma_clk``
+     - ``BUFx2_ASAP7_75t_L``
+     - 287.7 ps
+     - 223.7 ps
+     - 187.7 ps
+   * - ``cfg_clk``
+     - ideal edge
+     - 131.2 ps
+     - 98.5 ps
+     - 80.2 ps
+   * - ``cfg_clk``
+     - ``BUFx2_ASAP7_75t_L``
+     - 157.1 ps
+     - 115.9 ps
+     - 92.8 ps
+
+.. list-table:: Largest distance of a port register's clock from the mean, sign-off, run 8bank-full
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - ``dge_8bank``, SS
+     - ``dge_8bank``, FF
+     - ``dge_8bank_trim``, SS
+     - ``dge_8bank_trim``, FF
+   * - ``clk_core``
+     - 16.4 ps
+     - 18.1 ps
+     - not built
+     - not built
+   * - ``dma_clk``
+     - 8.1 ps
+     - 7.5 ps
+     - not built
+     - not built
+   * - ``cfg_clk``
+     - 8.6 ps
+     - 5.9 ps
+     - not built
+     - not built
+
+The limits are the four-bank revisions' (47.1 ps on ``clk_core``, 62.5 ps on ``dma_clk`` and
+250 ps on ``cfg_clk``). In run 8bank-full the project's own check found the port registers from
+18.4 ps before to 17.6 ps after their mean, within its 30 ps.
+
+Eight-bank power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dge_8bank`` has the same kind of supply pins as the base. In the abstract of run 8bank-full
+each net has ten M9 straps, 1.6 um wide at a pitch of 21.6 um, and the three straps of each net
+east of the notch end at y = 64.88 um.
+
+.. list-table:: Power and IR drop, workload at TT, 0.7 V
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Item
+     - ``dge_8bank``, run 8bank-full
+     - ``dge_8bank_trim``
+     - Note
+   * - Power of the block
+     - 49.10 mW
+     - not built
+     - estimate
+   * - of which the twelve macros
+     - 29.41 mW
+     - not built
+     - estimate
+   * - Static IR drop, VDD, fed at the M9 straps
+     - 0.89% (6.25 mV)
+     - not built
+     - estimate
+   * - Static IR drop, VSS
+     - 0.94% (6.58 mV)
+     - not built
+     - estimate
+
+As in the four-bank revisions, the twelve macros have only a typical view, so the macros' power,
+the block's power and its IR drop are estimates.

@@ -1,0 +1,64 @@
+Bocaccio-DGE releases
+=====================
+
+Every release so far holds the four-bank pair, the base revision ``dge`` and the trimmed revision
+``dge_trim``. Each is built by one clean ``make signoff`` of its commit, and its figures come from
+that run. The levels and their figures are given in the Bocaccio-DGE levels document.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit b1f338a, built in run release-1.2. Both revisions gave SIGNOFF PASS, and
+``signoff run --release`` passed on both. Changes against release 1.1 (commit 8e39683):
+
+- The trimmed revision meets the own write-clock rule. Its write clocks are aimed 35 ps ahead and
+  arrive 17.8 to 20.4 ps ahead of the register mean at SS, where release 1.1 had them 3.5 to
+  7.5 ps after it. Release 1.1's pending row is gone, and ``signoff/pending`` was empty for the
+  release.
+- After its reroute, the ECO stage extracts the block and mends each endpoint that is still short
+  by threshold-voltage swaps, which need no new wire. In the trimmed revision one swap (a hold
+  buffer that the ECO had inserted) took setup from -0.7 ps to +2.8 ps at SS. The base needed none
+  and is the same layout as in release 1.1 (run record release-1.1b).
+- The trimmed revision's setup at SS is +2.8 ps (release 1.1: +4.3 ps) and its hold at FF is
+  +0.9 ps (+2.2 ps). It has 54,276 instances (54,189), and its clock slew at TT is 54.3 ps
+  (41.5 ps).
+- ``make signoff`` builds and checks the hand-off views of both revisions. The integration notes
+  give this run's views, clocks, power and IR for both revisions.
+- The trimmed configuration runs the flush counter bench, so its control mutants are 20 of 20.
+  The hash has a unit bench with a fault entry for the CRC-40 constant-slot mutant.
+- The eight-bank level's files were added (define, design file, configuration, floorplan). The
+  released revisions' netlists and floorplans are byte-equal to release 1.1's.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8e39683 (run record release-1.1). Changes against release 1.0 (commit
+d0b9356):
+
+- The trimmed revision is signed off with SIGNOFF PASS, where release 1.0 missed setup by 34.5 ps
+  on 65 endpoints and slew by 1.1 ps on 2 pins. Its floorplan puts the type buffers at the east
+  end of the macro row, next to the record queue and the DMA pins (run record trim-floorplan).
+  Setup at global route before the ECO is -10.2 ps (release 1.0: -249.8 ps), with 31.78% of the
+  tracks (40.3%).
+- ``check_floorplan`` passes on both revisions at 59.1% and 64.4% (release 1.0: 63.5% and 69.8%,
+  failing). Hold buffers and input delay cells fell from 8,772 to 3,092 in the base, and
+  balancing buffers from 1,810 to 782 (run record hold-buffers). Three changes did this. Scan
+  chains are stitched by clock gate first, each input has one or two delay cells in front of its
+  port buffer, and the clock tree is built with insertion delay, with the macros' clock gates
+  hung on it afterwards.
+- The type buffers' write clocks are aimed from their launching registers. Clock balancing splits
+  groups of clock pins more than 30 um apart and aims ``dma_clk`` at its latest register.
+- The ECO repairs slew a fifth below the limit, and hold repair keeps setup slack. The reroute
+  moved setup by 8.5 ps in the base and 10.8 ps in the trimmed revision (release 1.0: 9 and
+  47 ps).
+- Base: setup +4.7 ps (+4.3 ps), hold +5.0 ps (+1.6 ps), clock slew 40.7 ps (48.6 ps), 39.14 mW
+  (39.94 mW), 55,097 instances (61,627).
+- New in the trimmed revision, the own clock check failed on the write clocks, which release 1.2
+  mended. New pictures of each unit's cells (``make unit-image``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d0b9356 (flow of commit 2024751, run release). It signed off the base only.
+The trimmed revision missed setup and slew, and ``check_floorplan`` failed utilization on both
+revisions (run record release).
