@@ -73,7 +73,7 @@ FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/fi
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report check-floorplan-fault clock-report-fault early layout-image unit-image loop-report hash-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report clock-branches check-floorplan-fault clock-report-fault early layout-image unit-image loop-report hash-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -218,6 +218,13 @@ check-floorplan: $(DATABASE)
 clock-report: $(DATABASE)
 	env DATABASE=$(DATABASE) BUILD=$(BUILD) $(CHECK_SPEF) THREADS=$(THREADS) SDC=constraints/dge_func.sdc \
 		$(OPENROAD) scripts/clock_report.tcl
+
+# The clk_core registers' arrivals by clock gate branch, on a database with a tree.
+clock-branches: $(DATABASE)
+	env DATABASE=$(DATABASE) BUILD=$(BUILD) THREADS=$(THREADS) SDC=constraints/dge_func.sdc \
+		$(OPENROAD) scripts/clock_branches.tcl > $(basename $(DATABASE))_branches.txt 2>&1 \
+		|| { tail -n 30 $(basename $(DATABASE))_branches.txt; exit 1; }
+	grep -A 1000 "^CLOCK BRANCHES" $(basename $(DATABASE))_branches.txt
 
 early: $(DATABASE)
 	signoff run -j $(THREADS) $(CONFIG) --early $(DATABASE)
