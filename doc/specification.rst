@@ -870,10 +870,10 @@ floorplan carry no margin, and the others are rounded up to ten.
      - 2,170
      - 2,177, release-1.2 1,858 and 1,718 (0.925, 7.5%)
    * - Clock balancing buffers
-     - 940
-     - 880
-     - 881 at the base's 0.0698 a register (782 for 11,203 registers in release-1.2) for this
-       level's 12,622 registers, release-1.2 782 and 736 (0.941, 5.9%). Run 8bank-full had 2,071.
+     - 1,100
+     - 1,040
+     - 1,036 in run 8bank-tree, whose tree clusters the clock gates over at most 20 um (run
+       8bank-full had 2,071), release-1.2 782 and 736 (0.941, 5.9%)
    * - Input delay cells
      - 1,460
      - 1,510
@@ -887,23 +887,22 @@ floorplan carry no margin, and the others are rounded up to ten.
      - 810
      - 809, release-1.2 756 and 705 (0.933, 6.7%)
    * - Total
-     - 63,751
-     - 62,556
-     - 63,755 in run 8bank-full, release-1.2 55,097 and 54,276
+     - 63,911
+     - 62,716
+     - 63,755 in run 8bank-full, 61,892 in run 8bank-tree, release-1.2 55,097 and 54,276
 
-- The balancing class is budgeted at the base's count per register, on the change to the
-  eight-bank clock tree that is now reducing it. In run 8bank-full the tree builder left the
-  ``clk_core`` registers 106.0 ps apart and the balancing took 2,071 buffers, 1,131 over the
-  class budget. Until that change lands the class stays over, and the run's 63,755 instances are
-  4 over the level's total.
+- The balancing class is budgeted from run 8bank-tree, the first with the eight-bank tree of
+  ``flow/tree_8bank.tcl``. The other classes come from run 8bank-full, whose tree was the
+  four-bank one.
 - Resizing changes masters and not the count. Run 8bank-full made 519 changes of master between
   its stage databases (release-1.2 639 and 288).
 - The hold buffers spread most. At the clock tree and global route stages the trimmed revision
   took half as many as the base, and about as many in the ECO, so the trimmed column of that
   class rests on this one pair of runs.
-- The total is the sum of the class budgets. With the balancing at 881 and every other class as
-  in run 8bank-full, a run would count 62,565 instances, 1,186 inside it. In release-1.2 the
-  classes moved both ways and the total by 1.5%.
+- The total is the sum of the class budgets. Run 8bank-tree counted 61,892 instances, 2,019
+  inside it, by ``scripts/instance_count.tcl``, whose classes are not the table's, so its count
+  by the table's classes was not taken. In release-1.2 the classes moved both ways and the total
+  by 1.5%.
 
 Pins keep the base's edges, order, layers and pitches, and each run is centred on its edge as in
 the base.

@@ -121,3 +121,97 @@ Before and after
 
 The ``clk_core`` insertion delay at SS fell by 38 ps with the balancing, and the balancing
 buffers halved. The cts stage is still mostly hold repair, so it took only 9% less time.
+
+Routed result
+-------------
+
+The run went on to the GDS with the stage scripts unchanged after the tree, then into
+``signoff run -j 7 signoff/dge_8bank.toml``, the own checks and the views
+(``make REVISION=8bank THREADS=7 level-signoff``, started at 12:12 UTC on the finished build
+after it was moved to ``build/dge_8bank``).
+
+.. list-table:: Stages, 7 threads
+   :header-rows: 1
+
+   * - stage
+     - run 8bank-tree
+     - run 8bank-full (8 threads)
+   * - tree, cts
+     - 289 s, 2,035 s
+     - 321 s, 2,234 s
+   * - grt
+     - 1,148 s, no overflow, 28.86% of the tracks, -3.4 ps at SS
+     - 1,423 s, no overflow, 29.27%, -9.0 ps
+   * - route
+     - 2,229 s, 0 violations
+     - 2,449 s, 0 violations
+   * - eco
+     - 2,942 s, 760 cells added, 0 swaps
+     - 3,909 s, 809 cells added, 0 swaps
+   * - finish
+     - 536 s, +7.5 ps setup at SS, +4.6 ps hold at FF
+     - 736 s, +10.8 ps and +5.0 ps
+   * - tree to GDS
+     - 2 h 33 min
+     - 3 h 10 min
+
+Sign-off::
+
+    PASS  slack        36 of 36 items passed, 450 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dge_8bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+.. list-table:: Sign-off figures (report.json of each run)
+   :header-rows: 1
+
+   * - figure
+     - run 8bank-full
+     - run 8bank-tree
+   * - setup at SS, func (shift)
+     - +10.8 ps (+20.8 ps)
+     - +7.5 ps (+18.9 ps)
+   * - hold at FF (TT, SS)
+     - +5.0 ps (+12.8, +15.1 ps)
+     - +4.6 ps (+12.8, +18.0 ps)
+   * - clock skew, clock slew
+     - 44.8 ps, 41.8 ps
+     - 42.7 ps, 47.9 ps
+   * - ``clk_core`` arrival at SS (sign-off's figure)
+     - not taken
+     - 389.9 ps
+   * - power, of it the macros (estimate)
+     - 49.10 mW, 29.41 mW
+     - 48.64 mW, 29.41 mW
+   * - IR drop, worst rail
+     - 0.94%
+     - 0.94%
+   * - instances (``scripts/instance_count.tcl``)
+     - 63,755
+     - 61,892
+   * - of them hold buffers and input delay cells
+     - 3,566
+     - 2,742
+   * - wire
+     - 468,525 um
+     - 461,507 um
+
+Own checks on the final database:
+
+- ``check_floorplan`` passes 63 of 63 items. Utilization is 59.0% of the 17,080 um2 free core
+  (run 8bank-full 60.2%, which failed).
+- ``clock_report`` fails 1 item. The write clocks now arrive 28.2 to 29.8 ps ahead of the
+  register mean at SS (23.4 to 24.3 ps at FF), against 1.2 ps ahead to 1.4 ps after it in run
+  8bank-full, so ``macro_early`` passes. The new miss is a ``dma_clk`` port register::
+
+      FAIL  port_registers/dma_clk/ss: 192 registers, east 192 from -10.2 to 31.4 ps from the mean
+            310.4 ps, worst g_type_buffer[3].type_buffer.read_gray[4]_reg/CLK (window 30.0 ps)
+
+  The ``dma_clk`` tree is the same as in run 8bank-full (one branch about 50 ps late after the
+  tree, 62.8 ps of skew, 67 balancing buffers that lift the rest to it). Its port registers passed
+  there and miss by 1.4 ps here. It stands in ``signoff/pending``.
+- ``xcheck`` and ``scan-shift`` pass (ten chains traced in order).
+
+Pictures: runs/8bank-tree/layout.png and runs/8bank-tree/units.png (final database). Not run on
+this build: ``signoff run --record`` (runs/signoff.csv keeps run 8bank-full's row, and the record
+check held this run to it), ``signoff run --release``, the loop and hash reports.

@@ -296,3 +296,13 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (kit deck and router)
      - 63,755 instances, 60.2% of the 17,080 um2 free core
      - 8bank-full.rst
+   * - 8bank-tree
+     - the eight-bank tree (gate clusters of at most 20 um) and 35 ps write clock lead, commit
+       41b14ec at 7 threads, from run 8bank-full's placement to GDS, sign-off, own checks, views
+     - +7.5 ps (sign-off, SIGNOFF PASS with 30 passed)
+     - 0
+     - +4.6 ps
+     - 0 (28.86% of tracks)
+     - 0 (kit deck and router)
+     - 61,892 instances, 59.0% of the 17,080 um2 free core
+     - 8bank-tree.rst
