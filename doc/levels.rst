@@ -321,6 +321,16 @@ configuration of signoff judges.
 
 The routed layout and the unit picture of run 8bank-full are kept with its run record.
 
+Run 8bank-tree rebuilt the level from run 8bank-full's placement with the eight-bank clock tree
+(``flow/tree_8bank.tcl``, clock gates clustered over at most 20 um) and a write clock lead of
+35 ps (``flow/cts_8bank.tcl``). The balancing buffers fell from 2,071 to 1,036, and the level
+counted 61,892 instances against the specification's budget of 63,911. Sign-off passed with
+30 checks (+7.5 ps setup at SS, +4.6 ps hold at FF). The floorplan check passed with 59.0%
+utilization, and the write clocks arrived 28.2 to 29.8 ps ahead of the register mean at SS. The
+clock check still fails one item: a ``dma_clk`` port register of type buffer 3 arrives 31.4 ps
+after its clock's mean, over the 30 ps window. That row, and the trimmed revision's, are what
+``signoff/pending`` now holds for the eight-bank level (run record 8bank-tree).
+
 Trimmed eight-bank revision
 ---------------------------
 

@@ -8,31 +8,32 @@ time window), polices each type and the aggregate to the DMA link's 51.2 Gb/s, a
 surviving records to the host DMA engine over a 64-bit link.
 
 The planned design is `dge_8bank`, with eight filter banks (1,024 entries) and four type buffers,
-twelve `fakeregfile_128x64` macros in all. It has been routed and has passed sign-off once (run
-8bank-full), but it is not released. Release 1.2 holds the four-bank pair, the base `dge` and the
+twelve `fakeregfile_128x64` macros in all. It has been routed and has passed sign-off (runs
+8bank-full and 8bank-tree), but it is not released, and its trimmed revision `dge_8bank_trim` is
+being designed. Release 1.2 holds the four-bank pair, the base `dge` and the
 trimmed `dge_trim`, whose outline leaves a strip along the east edge to the DMA engine. Trial
 synthesis chose four banks for that pair because they came nearest the planned instance count
 (run record trial-synthesis).
 
-<img src="runs/8bank-full/layout.png" width="480" alt="Routed layout of dge_8bank">
+<img src="runs/8bank-tree/layout.png" width="480" alt="Routed layout of dge_8bank">
 
-`dge_8bank` routed in run 8bank-full (219.24 x 109.62 um), its twelve macros along the south edge.
+`dge_8bank` routed in run 8bank-tree (219.24 x 109.62 um), its twelve macros along the south edge.
 
-| target | specification | `dge`, run release-1.2 | `dge_trim`, run release-1.2 | `dge_8bank`, run 8bank-full (not released) |
+| target | specification | `dge`, run release-1.2 | `dge_trim`, run release-1.2 | `dge_8bank`, run 8bank-tree (not released) |
 |---|---|---|---|---|
-| clk_core setup at SS, func (shift) | 941 ps (10 ns) | +4.7 ps (+22.2 ps) | +2.8 ps (+48.4 ps) | +10.8 ps (+20.8 ps) |
-| hold at FF | 0 | +5.0 ps | +0.9 ps | +5.0 ps |
-| clock slew at TT | 60 ps | 40.7 ps | 54.3 ps | 41.8 ps |
-| clk_core port register skew | 47.1 ps, own check 30 ps | 17.0 ps at SS | 18.1 ps at SS | 18.1 ps at FF (16.4 ps at SS) |
+| clk_core setup at SS, func (shift) | 941 ps (10 ns) | +4.7 ps (+22.2 ps) | +2.8 ps (+48.4 ps) | +7.5 ps (+18.9 ps) |
+| hold at FF | 0 | +5.0 ps | +0.9 ps | +4.6 ps |
+| clock slew at TT | 60 ps | 40.7 ps | 54.3 ps | 47.9 ps |
+| clk_core port register skew | 47.1 ps, own check 30 ps | 17.0 ps at SS | 18.1 ps at SS | 29.7 ps (sign-off, worst clock) |
 | throughput | 1,000 digests per 1,000 cycles | 1,000 | 1,000 | 1,000 |
 | die bounding box | the outline's goal | 20,612.6 of 20,613 um2 | 17,981.2 of 17,982 um2 | 24,033.1 of 24,034 um2 |
-| utilization after routing | own check at most 60% (trimmed 66.7%) | 59.1% | 64.5% | 60.2% (fails) |
-| instances | about 48,000 (sign-off's ceiling 96,000 cells) | 55,097 | 54,276 | 63,755 |
+| utilization after routing | own check at most 60% (trimmed 66.7%) | 59.1% | 64.5% | 59.0% |
+| instances | about 48,000 (sign-off's ceiling 96,000 cells) | 55,097 | 54,276 | 61,892 (budget 63,911) |
 | static IR drop, worst rail | 3% | 0.96% | 1.12% | 0.94% |
-| power, workload at TT (estimate) | not specified | 39.14 mW | 38.35 mW | 49.10 mW |
+| power, workload at TT (estimate) | not specified | 39.14 mW | 38.35 mW | 48.64 mW |
 | DRC, LVS, router | clean | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
-| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks (record run) |
-| own checks | pass | pass | pass | 2 items fail |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| own checks | pass | pass | pass | 1 item fails |
 
 Timing is sign-off's, on its own extraction of the routed layout. Figures that rest on the
 macros' typical-only view, power and IR among them, are estimates. Each level's detail is in
@@ -46,8 +47,10 @@ checks, views and pin comparison passed, and `signoff run --release` passed on b
 constraint, stage script or test has changed since. The release notes are in
 [doc/releases.rst](doc/releases.rst).
 
-`dge_8bank` is not signed off. Sign-off passed every check in run 8bank-full, but two own checks
-fail, and `signoff run --release` was not run. The trimmed eight-bank revision `dge_8bank_trim`
+`dge_8bank` is not released. In run 8bank-tree (run record 8bank-tree) its own clock tree,
+with the clock gates clustered over at most 20 um, halved the balancing buffers and gave SIGNOFF
+PASS with 30 checks, and the floorplan check now passes. One own-check item fails (a `dma_clk`
+port register 1.4 ps outside its window), and `signoff run --release` was not run. The trimmed eight-bank revision `dge_8bank_trim`
 is being designed and has no run yet. Release 2.0 will release `dge_8bank` and
 `dge_8bank_trim`. Its run has not happened.
 
@@ -81,13 +84,13 @@ passed in 944 s on a clean clone.
 | target | what it does |
 |---|---|
 | `make signoff THREADS=7` | both revisions to the GDS with sign-off, own checks and views, then the pin comparison (4 h 27 min, run release-1.2), with `RECORD=--record` filling `runs/signoff.csv` |
-| `make signoff-8bank` | the same for `dge_8bank` (3 h 10 min from global placement, run 8bank-full) |
+| `make signoff-8bank` | the same for `dge_8bank` and `dge_8bank_trim` side by side, then their pin comparison (`dge_8bank` alone: 2 h 33 min from placement, run 8bank-tree) |
 | `make synth` to `finish` | one stage (`floorplan`, `global`, `place`, `tree`, `cts`, `grt`, `route`, `eco`) |
 | `make level-signoff` | sign-off and own checks of one revision |
-| `make views`, `check-floorplan`, `clock-report`, `xcheck`, `scan-shift`, `pin-compare` | hand-off views and own checks, each with a `-fault` target on a damaged copy that must fail |
+| `make views`, `check-floorplan`, `clock-report`, `xcheck`, `scan-shift`, `pin-compare`, `release-stamps` | hand-off views and own checks, each with a `-fault` target on a damaged copy that must fail |
 | `make layout-image`, `unit-image`, `loop-report`, `hash-bench`, `model` | pictures, the filter loop's paths, the hash bench, the Murphi models |
 
-`REVISION=trim` or `REVISION=8bank` selects the level. A stage reruns only when its inputs'
+`REVISION=trim`, `8bank` or `8bank_trim` selects the level. A stage reruns only when its inputs'
 content changes, and the thread count is part of the result. `build/` should link to a folder
 outside the checkout. Every target is described in [doc/levels.rst](doc/levels.rst), and the
 views in the [integration notes](doc/integration.rst).
@@ -103,8 +106,10 @@ views in the [integration notes](doc/integration.rst).
 - Signoff's mutants never reach a unit bench, so the CRC-40 constant-slot mutant survives (29 of
   30). The hash bench and its fault entry cover it.
 - `dge_trim` has thin margins: +2.8 ps setup at SS and +0.9 ps hold at FF.
-- `dge_8bank`: utilization is 60.2% of the free core after routing, over the accepted 47 to 60%.
-- `dge_8bank`: type buffer 2's write clock arrives 1.4 ps after the clk_core register mean at SS.
-- `dge_8bank`: 63,755 instances, within the specification's budget of 63,751 only once the
-  clock balancing class (2,071 against 940) comes down.
-- `dge_8bank`: no trimmed revision yet (review row E1), and no `signoff run --release`.
+- `dge_8bank`: type buffer 3's `read_gray[4]` register arrives 31.4 ps after the `dma_clk` port
+  register mean at SS, over the own check's 30 ps window (run 8bank-tree). The `dma_clk` tree
+  leaves one branch about 50 ps late.
+- `dge_8bank`: inside the branches that one clock gate drives across the row (F1, F2, H2, the
+  second packer stage) the registers still lie 44 to 62 ps apart after the tree.
+- `dge_8bank_trim`: its floorplan is being judged at global route, and it has no routed run
+  (review row E1). Neither eight-bank revision has had `signoff run --release`.
