@@ -210,7 +210,10 @@ Own checks on the final database:
   The ``dma_clk`` tree is the same as in run 8bank-full (one branch about 50 ps late after the
   tree, 62.8 ps of skew, 67 balancing buffers that lift the rest to it). Its port registers passed
   there and miss by 1.4 ps here. It stands in ``signoff/pending``.
-- ``xcheck`` and ``scan-shift`` pass (ten chains traced in order).
+- ``xcheck`` and ``scan-shift`` pass (ten chains traced in order, each pattern out after exactly
+  its length).
+- The views pass their 27 checks (``views check: PASS, 27 items``). At SS the views' insertion
+  delay is 326.8 ps for ``clk_core``, 270.9 ps for ``dma_clk`` and 131.3 ps for ``cfg_clk``.
 
 Pictures: runs/8bank-tree/layout.png and runs/8bank-tree/units.png (final database). Not run on
 this build: ``signoff run --record`` (runs/signoff.csv keeps run 8bank-full's row, and the record

@@ -80,7 +80,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # OUTLINE
 # A 2:1 rectangle with its north-east corner notched 30% of the width by 40% of the height.
-# The trimmed revision moves the east edge below the notch west and keeps the rest.
+# The trimmed revisions move the east edge below the notch west and keep the rest.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set die [points [$block getDieAreaPolygon]]
 set die_box [$block getDieArea]
@@ -96,6 +96,8 @@ if {$revision eq "trim"} {
 } elseif {$revision eq "8bank"} {
   # 219.24 x 109.62 um from the level's own synthesis
   set matched [expr {[llength $die] == 6 && abs($width - $base_width) < 0.01 && abs($height - 109.62) < 0.01}]
+} elseif {$revision eq "8bank_trim"} {
+  set matched [expr {[llength $die] == 6 && $width < $base_width - 0.01 && $width > $notch_x + 0.06 && abs($height - 109.62) < 0.01}]
 } else {
   set matched [expr {$revision eq "base" && [llength $die] == 6 && abs($width - $base_width) < 0.01}]
 }
@@ -171,6 +173,15 @@ if {$revision eq "trim"} {
   verdict strip [expr {$strip_area >= 0.1 * $base_free - 0.001}] \
     "[format %.3f [expr {$base_width - $width}]] um removes [format %.0f $strip_area] of [format %.0f $base_free] um2,\
  [format %.2f [expr {100 * $strip_area / $base_free}]]% of the base's free area (at least 10%)"
+}
+# The eight-bank strip is also held to less than one site column above its tenth.
+if {$revision eq "8bank_trim"} {
+  set column [expr {0.054 * ($core_east_top - $core_bottom)}]
+  verdict strip [expr {$strip_area >= 0.1 * $base_free - 0.001 && $strip_area < 0.1 * $base_free + $column}] \
+    "[format %.3f [expr {$base_width - $width}]] um removes [format %.0f $strip_area] of [format %.0f $base_free] um2,\
+ [format %.2f [expr {100 * $strip_area / $base_free}]]% of the eight-bank level's free area (at least 10%, less than one site more)"
+}
+if {$revision in {trim 8bank_trim}} {
   set ratio [expr {$base_free / $free_area}]
   set target_utilization [expr {$target_utilization * $ratio}]
   set utilization_low [expr {$utilization_low * $ratio}]
@@ -231,17 +242,28 @@ if {$revision eq "trim"} {
     "row ends at [format %.2f $previous_right] um, the trimmed floorplan puts its end at [format %.2f [expr {$width - 36.0}]] um"
 }
 
-# The eight-bank level ends its row like the trimmed revision and keeps a spine one channel
-# wide between its second and third bank pairs.
+# The eight-bank level ends its row like the trimmed revision. Both eight-bank floorplans keep a
+# spine one channel wide between the second and third bank pairs, and the trimmed one puts the
+# type buffers back to back with the last bank.
 if {$revision eq "8bank"} {
   verdict buffer_row [expr {abs($previous_right - ($width - 36.0)) < 0.1}] \
     "row ends at [format %.2f $previous_right] um, the eight-bank floorplan puts its end at [format %.2f [expr {$width - 36.0}]] um"
+}
+if {$revision in {8bank 8bank_trim}} {
   set spine -1.0
   if {$bank_count == 8} {
     set spine [expr {[microns [[[lindex $macros 4] getBBox] xMin]] - [microns [[[lindex $macros 3] getBBox] xMax]]}]
   }
   verdict bank_spine [expr {$spine >= 7.5 && $spine <= 8.5}] \
     "[format %.2f $spine] um between the fourth and fifth banks (one channel, 7.5 to 8.5 um)"
+}
+if {$revision eq "8bank_trim"} {
+  set gap -1.0
+  if {$bank_count == 8 && [llength $macros] == 12} {
+    set gap [expr {[microns [[[lindex $macros 8] getBBox] xMin]] - [microns [[[lindex $macros 7] getBBox] xMax]]}]
+  }
+  verdict buffer_row [expr {abs($gap) < 0.01}] \
+    "[format %.2f $gap] um between the last bank and the first type buffer, which the trimmed eight-bank floorplan abuts"
 }
 
 # KEEP-OUTS
