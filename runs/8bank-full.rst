@@ -149,7 +149,7 @@ passed.
      - +20.8 ps
    * - hold at FF, TT and SS, both modes
      - +5.0, +12.8 and +15.1 ps
-   * - clock skew, port skew at SS, clock slew at TT
+   * - clock skew, port skew (sign-off's worst figure, at FF; 16.4 ps at SS), clock slew at TT
      - 44.8 ps, 18.1 ps, 41.8 ps
    * - clk_core insertion at SS
      - 420.9 ps mean
