@@ -7,8 +7,6 @@ BASE_BUILD := build/dge
 DESIGN_JSON := design.json
 STAGE_REVISION = $(REVISION)
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
-TREE_SCRIPTS := flow/tree.tcl
-CTS_SCRIPTS := flow/cts.tcl
 ifeq ($(REVISION),trim)
 LEVEL := dge_trim
 BUILD ?= build/dge_trim
@@ -25,8 +23,6 @@ BUILD ?= build/dge_8bank
 START_NETLIST := $(BUILD)/synth/dge.v
 START_INPUTS :=
 DESIGN_JSON := design_8bank.json
-TREE_SCRIPTS := flow/tree.tcl flow/tree_8bank.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/cts_8bank.tcl
 else ifeq ($(REVISION),8bank_trim)
 LEVEL := dge_8bank_trim
 BASE_BUILD := build/dge_8bank
@@ -36,8 +32,6 @@ START_INPUTS := $(START_NETLIST) $(BASE_BUILD)/global/scan_chains.txt $(BASE_BUI
 DESIGN_JSON := design_8bank.json
 STAGE_REVISION = trim
 FLOORPLAN_SCRIPT := flow/floorplan_8bank_trim.tcl
-TREE_SCRIPTS := flow/tree.tcl flow/tree_8bank.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/cts_8bank.tcl
 else
 $(error REVISION must be base, trim, 8bank or 8bank_trim)
 endif
@@ -46,7 +40,7 @@ THREADS ?= 4
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME := /usr/bin/time
-STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(STAGE_REVISION) THREADS=$(THREADS) \
+STAGE_ENV := env BUILD=$(BUILD) BASE_BUILD=$(BASE_BUILD) REVISION=$(STAGE_REVISION) LEVEL=$(LEVEL) THREADS=$(THREADS) \
 	NETLIST=$(START_NETLIST) SDC=constraints/dge_func.sdc
 
 # STAGE STAMPS
@@ -60,20 +54,22 @@ GLOBAL_STAMP := $(shell scripts/stamp.sh $(STAMPS)/global flow/setup.tcl flow/gl
 	flow/scan_insert.tcl constraints/dge_func.sdc)
 PLACE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/place flow/setup.tcl flow/place.tcl \
 	constraints/dge_func.sdc)
-TREE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/tree flow/setup.tcl $(TREE_SCRIPTS) \
+TREE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/tree flow/setup.tcl flow/tree.tcl \
 	constraints/dge_func.sdc)
-CTS_STAMP := $(shell scripts/stamp.sh $(STAMPS)/cts flow/setup.tcl $(CTS_SCRIPTS) \
+CTS_STAMP := $(shell scripts/stamp.sh $(STAMPS)/cts flow/setup.tcl flow/cts.tcl \
 	flow/clock_balance.tcl constraints/dge_func.sdc)
 GRT_STAMP := $(shell scripts/stamp.sh $(STAMPS)/grt flow/setup.tcl flow/grt.tcl \
 	constraints/dge_func.sdc)
 ROUTE_STAMP := $(shell scripts/stamp.sh $(STAMPS)/route flow/setup.tcl flow/route.tcl)
 ECO_STAMP := $(shell scripts/stamp.sh $(STAMPS)/eco flow/setup.tcl flow/eco.tcl flow/route.tcl \
 	constraints/dge_func.sdc)
+RECOVER_STAMP := $(shell scripts/stamp.sh $(STAMPS)/recover flow/setup.tcl flow/recover.tcl \
+	constraints/dge_func.sdc)
 FINISH_STAMP := $(shell scripts/stamp.sh $(STAMPS)/finish flow/setup.tcl flow/finish.tcl \
 	flow/gds.sh constraints/dge_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place tree cts grt route eco finish signoff level-signoff signoff-base signoff-trim signoff-8bank signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report clock-branches check-floorplan-fault check-floorplan-fault-row clock-report-fault early layout-image unit-image loop-report hash-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
+.PHONY: synth floorplan global place tree cts grt route eco recover finish signoff level-signoff signoff-4bank signoff-base signoff-trim signoff-8bank-base signoff-8bank-trim pin-compare pin-compare-fault release-stamps views views-fault xcheck xcheck-fault scan-shift scan-shift-fault check-floorplan clock-report clock-branches check-floorplan-fault check-floorplan-fault-row clock-report-fault early layout-image unit-image loop-report hash-report ci-flow ci ci-rtl ci-base ci-8bank model hash-bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/dge.v
@@ -127,7 +123,7 @@ tree: $(BUILD)/tree/dge.odb
 $(BUILD)/tree/dge.odb: $(TREE_STAMP) $(BUILD)/place/dge.odb
 	mkdir -p $(BUILD)/tree
 	$(TIME) -o $(BUILD)/tree/time.txt -f "tree: %e s" \
-		$(STAGE_ENV) $(OPENROAD) $(lastword $(TREE_SCRIPTS)) > $(BUILD)/tree/tree.log 2>&1 \
+		$(STAGE_ENV) $(OPENROAD) flow/tree.tcl > $(BUILD)/tree/tree.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/tree/tree.log; exit 1; }
 	cat $(BUILD)/tree/time.txt
 	grep -E "^legal " $(BUILD)/tree/tree.log
@@ -138,7 +134,7 @@ cts: $(BUILD)/cts/dge.odb
 $(BUILD)/cts/dge.odb: $(CTS_STAMP) $(BUILD)/tree/dge.odb
 	mkdir -p $(BUILD)/cts
 	$(TIME) -o $(BUILD)/cts/time.txt -f "cts: %e s" \
-		$(STAGE_ENV) $(OPENROAD) $(lastword $(CTS_SCRIPTS)) > $(BUILD)/cts/cts.log 2>&1 \
+		$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/cts/cts.log; exit 1; }
 	cat $(BUILD)/cts/time.txt
 	grep -E "^(balanced|repaired) |^(ss max|ff min) " $(BUILD)/cts/cts.log
@@ -176,10 +172,21 @@ $(BUILD)/eco/dge.odb: $(ECO_STAMP) $(BUILD)/route/dge.odb
 	cat $(BUILD)/eco/time.txt
 	grep -E "^(ss max|ff min) |^ECO:|Total number of violations" $(BUILD)/eco/eco.log | tail -n 12
 
+# POWER RECOVERY ON THE ROUTED DATABASE
+recover: $(BUILD)/recover/vt_swaps.txt
+
+$(BUILD)/recover/vt_swaps.txt: $(RECOVER_STAMP) $(BUILD)/eco/dge.odb
+	mkdir -p $(BUILD)/recover
+	$(TIME) -o $(BUILD)/recover/time.txt -f "recover: %e s" \
+		$(STAGE_ENV) $(OPENROAD) flow/recover.tcl > $(BUILD)/recover/recover.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/recover/recover.log; exit 1; }
+	cat $(BUILD)/recover/time.txt
+	grep -E "^Power recovery: " $(BUILD)/recover/recover.log
+
 # FINAL DATABASE AND GDS
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(FINISH_STAMP) $(BUILD)/eco/dge.odb
+$(BUILD)/final.gds: $(FINISH_STAMP) $(BUILD)/recover/vt_swaps.txt
 	$(TIME) -o $(BUILD)/finish_time.txt -f "finish: %e s" \
 		$(STAGE_ENV) $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/finish.log; exit 1; }
@@ -346,23 +353,10 @@ level-signoff: $(BUILD)/final.gds
 	$(MAKE) views || { echo "views failed"; status=1; }; \
 	exit $$status
 
-# Both revisions. The trimmed revision starts from the base's global placement, and from there
-# the two are built and signed off side by side, each with THREADS threads.
+# The eight-bank pair, the planned design: dge_8bank is built to global placement, and from
+# there dge_8bank and dge_8bank_trim are built and signed off side by side, each with THREADS
+# threads. The pins of the two are compared and the trimmed floorplan's row fault must fail.
 signoff:
-	$(MAKE) REVISION=base global
-	status=0; \
-	$(MAKE) -k -j 2 signoff-base signoff-trim || status=1; \
-	$(MAKE) pin-compare || status=1; \
-	exit $$status
-
-signoff-base:
-	$(MAKE) REVISION=base level-signoff
-
-signoff-trim:
-	$(MAKE) REVISION=trim level-signoff
-
-# The eight-bank levels, built and signed off the same way. make signoff leaves them out.
-signoff-8bank:
 	$(MAKE) REVISION=8bank global
 	status=0; \
 	$(MAKE) -k -j 2 signoff-8bank-base signoff-8bank-trim || status=1; \
@@ -376,6 +370,20 @@ signoff-8bank-base:
 
 signoff-8bank-trim:
 	$(MAKE) REVISION=8bank_trim level-signoff
+
+# The four-bank pair, dge and dge_trim, built and signed off the same way in a run of its own.
+signoff-4bank:
+	$(MAKE) REVISION=base global
+	status=0; \
+	$(MAKE) -k -j 2 signoff-base signoff-trim || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	exit $$status
+
+signoff-base:
+	$(MAKE) REVISION=base level-signoff
+
+signoff-trim:
+	$(MAKE) REVISION=trim level-signoff
 
 # CONTINUOUS INTEGRATION
 # The trimmed revision's constraints are held to the limits on its start netlist.

@@ -10,7 +10,9 @@ rows E1 to E9 from a review of the eight-bank level's outline, floorplan and loo
 Eight-bank level of the specification), which read only the requirements and the plan. Rows T1 to
 T11 come from a review of the trimmed eight-bank floorplan (section Trimmed eight-bank revision),
 which read only the requirements, the specification, ``flow/floorplan_8bank_trim.tcl`` and the
-unit picture of run 8bank-trim-c.
+unit picture of run 8bank-trim-c. Rows C1 to C10 come from a review of the eight-bank clock
+structure (the eight-bank tree bullet of the specification), which read only the requirements,
+the specification, ``flow/tree.tcl``, ``flow/cts.tcl`` and ``flow/clock_balance.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +367,69 @@ unit picture of run 8bank-trim-c.
      - minor
      - Corrected to the figures measured on the final database of run release-1.2.
      - the final database of run release-1.2
+   * - C1
+     - Gate balancing judges a branch by its mean, so in a branch whose far half is already on
+       target that half can end up to 20 ps after the target, which eats into the 30 ps window
+       that port registers are held to. No clock script checks the window.
+     - moderate
+     - The window is the own clock check's (``clock_report``, on the final database); the
+       hold-buffer and skew budgets are to be taken again from a run with gate balancing.
+     - ``clock_report`` on the full trial of run record clock-power
+   * - C2
+     - A gate below another gate would be lifted twice by gate balancing, past its own overshoot
+       check.
+     - moderate
+     - None needed: the eight-bank netlist has no gate behind another (127 gates, counted on the
+       final database of run baseline-2.0).
+     - that database
+   * - C3
+     - The macro clock gates' trunk nets are picked by name, so a gated tree whose net name ended
+       in ``_clk_core`` could carry a macro gate behind another gate's enable.
+     - moderate
+     - None needed today: no gate's output net name holds ``_clk_core`` (run baseline-2.0's final
+       database), and equivalence would fail on such a change.
+     - ``equiv`` of every sign-off run
+   * - C4
+     - A macro gate with no trunk net before its aim is hung on a late one with no warning, which
+       raises the ``clk_core`` target.
+     - minor
+     - Unchanged: each macro gate's arrival and aim are reported in the tree log, and every run
+       so far found an early net.
+     - the tree logs
+   * - C5
+     - A register far from its leaf buffer stays there when no leaf of its tree is 10 um nearer,
+       and only a count was printed.
+     - moderate
+     - Every register left beyond 25 um is now reported by name and distance: on the baseline's
+       placement 145 moved and 101 stayed, the farthest 50.3 um away (trial o2).
+     - the tree log
+   * - C6
+     - The walks up the tree followed the A pin of any cell, so a register behind a clock
+       inverter would share a tree with the true phase.
+     - minor
+     - Both walks now pass only through buffers.
+     - trial o2
+   * - C7
+     - A reset synchronizer's name that fails to match stopped the stage with an unclear message.
+     - minor
+     - Now an error (FLW-0022) names the missing instance.
+     - the tree stage
+   * - C8
+     - The specification named no clock for gate balancing, gave every clock the 90th percentile
+       and claimed BUFx16f leaves that no script sets.
+     - minor
+     - Corrected: gate balancing runs on ``clk_core``, ``dma_clk`` is aimed at its latest
+       register, and the leaves are the builder's choice.
+     - the specification
+   * - C9
+     - Only ``ICGx1_ASAP7_75t_R`` is upsized before the tree, silently.
+     - minor
+     - None needed: synthesis maps all 127 gates to that cell (run baseline-2.0's netlist).
+     - the synthesized netlist
+   * - C10
+     - The macro clock gates might move in later legalizations, while the buffers in front of
+       them are fixed.
+     - minor
+     - Their output nets are typed CLOCK (run baseline-2.0's final database), so the cts stage
+       fixes them with the other clock drivers.
+     - that database

@@ -21,8 +21,8 @@ Hand-off views
 
 ``make views`` writes the views of one revision into its build folder (``build/dge/views`` for the
 base, ``build/dge_trim/views`` for the trimmed revision) from that revision's final database and
-GDS, and ``make signoff`` runs it for both revisions after their sign-off. Sizes are those of
-run release-1.2.
+GDS, and ``make signoff-4bank`` runs it for both revisions after their sign-off. Sizes are
+those of run release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +459,12 @@ layouts at other thread counts, so the same count rebuilds the same databases.
    * - Command
      - Result
    * - ``make signoff``
-     - Both revisions to GDS, the sign-off run, the project's own checks and the views for each,
-       then the comparison of their pins
-   * - ``make signoff-base``, ``make signoff-trim``
+     - ``dge_8bank`` and ``dge_8bank_trim`` to GDS, the sign-off run, the project's own checks
+       and the views for each, then the comparison of their pins
+   * - ``make signoff-4bank``
+     - the same for ``dge`` and ``dge_trim``
+   * - ``make signoff-base``, ``make signoff-trim``, ``make signoff-8bank-base``,
+       ``make signoff-8bank-trim``
      - One revision to GDS, with its sign-off run, own checks and views
    * - ``make views REVISION=base``
      - The base revision's views in ``build/dge/views``

@@ -230,8 +230,8 @@ Eight-bank level
 twelve macros. Its design file ``design_8bank.json`` sets ``DGE_FILTER_BANKS`` to 8, and the two
 released revisions keep 4. The base's netlist synthesized with the define in place is byte-equal
 to the released one. ``make REVISION=8bank <stage>`` builds it in ``build/dge_8bank``, and
-``make signoff-8bank`` builds it to the GDS and runs ``signoff run signoff/dge_8bank.toml`` with
-the own checks and the views. ``make signoff`` leaves it out. Its outline, macro row and loop
+``make signoff`` builds it and its trimmed revision to the GDS and runs ``signoff run
+signoff/dge_8bank.toml`` with the own checks and the views. Its outline, macro row and loop
 budget are derived in the specification (section Eight-bank level), and review rows E1 to E9
 cover them.
 
@@ -323,8 +323,8 @@ configuration of signoff judges.
 The routed layout and the unit picture of run 8bank-full are kept with its run record.
 
 Run 8bank-tree rebuilt the level from run 8bank-full's placement with the eight-bank clock tree
-(``flow/tree_8bank.tcl``, clock gates clustered over at most 20 um) and a write clock lead of
-35 ps (``flow/cts_8bank.tcl``). The balancing buffers fell from 2,071 to 1,036, and the level
+(clock gates clustered over at most 20 um) and a write clock lead of 35 ps, then set by
+separate eight-bank stage scripts. The balancing buffers fell from 2,071 to 1,036, and the level
 counted 61,892 instances against the specification's budget of 63,911. Sign-off passed with
 30 checks (+7.5 ps setup at SS, +4.6 ps hold at FF). The floorplan check passed with 59.0%
 utilization, and the write clocks arrived 28.2 to 29.8 ps ahead of the register mean at SS. The
@@ -368,12 +368,16 @@ thread counts, so the thread count is part of the result.
    * - ``make ci``
      - the test command that CI runs (three jobs side by side, described below)
    * - ``make signoff THREADS=7``
-     - builds the base up to global placement, then both revisions side by side up to the GDS,
-       runs ``signoff run``, the own checks and ``make views`` on each, and then
-       ``scripts/pin_compare.py``. ``RECORD=--record`` writes the figures to
+     - the planned design in one run: builds ``dge_8bank`` up to global placement, then
+       ``dge_8bank`` and ``dge_8bank_trim`` side by side up to the GDS, runs ``signoff run``,
+       the own checks and ``make views`` on each, then ``scripts/pin_compare.py`` and the
+       trimmed floorplan's row fault. It took 5 h 19 min at 7 threads in run release-2.0 (then
+       named ``make signoff-8bank``). ``RECORD=--record`` writes the figures to
        ``runs/signoff.csv``.
-   * - ``make signoff-8bank``
-     - the eight-bank level to the GDS, its sign-off run, own checks and views
+   * - ``make signoff-4bank THREADS=7``
+     - the four-bank pair, ``dge`` and ``dge_trim``, the same way in a run of its own, which
+       must not share the machine with the eight-bank run. It took 4 h 27 min in run
+       release-1.2 (then named ``make signoff``).
    * - ``make synth``, ``floorplan``, ``global``, ``place``
      - synthesis, floorplan with power grid and scan swap, global placement with the scan
        stitch, placement repair
@@ -383,6 +387,10 @@ thread counts, so the thread count is part of the result.
      - global route and repair, then fillers and detailed route
    * - ``make eco``
      - repair on routed parasitics and a second detailed route on the kept guides
+   * - ``make recover``
+     - power recovery on the routed database: threshold-voltage swaps up on cells whose setup
+       slack at SS stays above a 25 ps guard band, written as a list that ``make finish``
+       applies with the ECO's own swaps
    * - ``make finish``
      - final database, DEF, netlist, SPEF and GDS (``build/dge/final.*``)
    * - ``make views``

@@ -423,10 +423,21 @@ on all layers, and the abstract carries the L. Sizes are derived under Sizes and
   of their own that arrives a few ps ahead of the registers, so the balancing lifts the
   ``dma_clk`` registers by about 30 ps to put the read clocks 40 ps ahead (run base-aim: 17
   buffers). The balancing adds buffers in front of early groups: registers to the 90th
-  percentile of their clock, or later where a macro would otherwise not lead by its margin, the
-  banks' clocks and the buffers' read clocks 40 ps ahead of that, and each buffer's write clock
+  percentile of their clock (``dma_clk``: its latest register), or later where a macro would
+  otherwise not lead by its margin, the banks' clocks and the buffers' read clocks 40 ps ahead
+  of that, and each buffer's write clock
   the write lead ahead of the latest register that launches into its write pins, but never
   later than the write lead ahead of the register mean.
+- Eight-bank tree. Both eight-bank levels build the tree with clock gates clustered over at most
+  20 um, with each reset synchronizer's first stage moved beside its second stage, without the
+  builder's dummy loads and with BUFx12f as the root buffer, which the builder also uses for
+  the upper levels of every gated tree (it picked BUFx16f for the leaves in every trial). A
+  register more than 25 um from its leaf buffer moves to the nearest leaf of the same tree below
+  the same gate, where that one is at least 10 um nearer, and each register left beyond 25 um is
+  reported. Before the leaf balancing of ``clk_core``, a gate whose branch mean lies more than
+  8 ps before the target gets a buffer in front of its clock pin, round after round, while its
+  latest register stays within 20 ps after the target. The leaf balancing then keeps that
+  target, and the macros' clocks are aimed 40 ps ahead of it (run record clock-power).
 - Write lead. The base aims the type buffers' write clocks 15 ps ahead. A lead of 40 ps left
   their write data 14.5 ps short of setup (run record first-pass), and with 15 ps the routed
   write clocks arrive 13.5 to 14.2 ps ahead of the register mean at SS (run release-1.2). The
@@ -436,8 +447,7 @@ on all layers, and the abstract carries the L. Sizes are derived under Sizes and
   after the mean at SS (run release-1.1) and the eight-bank level's up to 1.4 ps after it (run
   8bank-full). Aimed 35 ps ahead, they arrive 17.8 to 20.4 ps ahead in the trimmed revision (run
   release-1.2) and 28.2 to 29.8 ps ahead at the eight-bank level (run 8bank-tree).
-  ``flow/cts.tcl`` takes the lead from the revision, and ``flow/cts_8bank.tcl`` sets 35 ps for
-  the eight-bank levels.
+  ``flow/cts.tcl`` takes the lead from the level: 15 ps for ``dge`` and 35 ps for the others.
 - Input hold. Every data input is timed for hold from a minimum budget of 0 at the mean arrival
   against the capturing register's late arrival, which leaves about 40 ps to find at FF. A delay
   cell in front of each input's port buffer covers all the registers behind it. The largest cell
@@ -915,8 +925,8 @@ floorplan carry no margin, and the others are rounded up to ten.
      - 63,931
      - 63,755 in run 8bank-full, 61,892 in run 8bank-tree, release-1.2 55,097 and 54,276
 
-- The balancing class is budgeted from run 8bank-tree, the first with the eight-bank tree of
-  ``flow/tree_8bank.tcl``, and from run 8bank-trim-c for the trimmed revision. The other
+- The balancing class is budgeted from run 8bank-tree, the first with the eight-bank tree
+  (gate clusters of at most 20 um), and from run 8bank-trim-c for the trimmed revision. The other
   classes come from run 8bank-full, whose tree was the four-bank one.
 - Resizing changes masters and not the count. Run 8bank-full made 519 changes of master between
   its stage databases (release-1.2 639 and 288).

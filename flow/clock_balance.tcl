@@ -187,9 +187,11 @@ proc clock_balance::round {clock target macro_lead write_lead tolerance tag} {
   return $inserted
 }
 
-proc clock_balance {clock quantile macro_lead write_lead tolerance rounds} {
+proc clock_balance {clock quantile macro_lead write_lead tolerance rounds {target ""}} {
   estimate_parasitics -placement
-  set target [clock_balance::target $clock $quantile $macro_lead $write_lead]
+  if {$target eq ""} {
+    set target [clock_balance::target $clock $quantile $macro_lead $write_lead]
+  }
   utl::report [format "Clock balance %s: target %.1f ps, macros %.1f ps ahead, write clocks %.1f ps ahead of their launching registers" \
     $clock $target $macro_lead $write_lead]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -198,4 +200,68 @@ proc clock_balance {clock quantile macro_lead write_lead tolerance rounds} {
     if {$inserted == 0} break
     estimate_parasitics -placement
   }
+}
+
+# GATE BALANCING
+# A branch is the registers whose nearest clock gate above is that gate. A branch whose mean
+# arrives more than the tolerance before the target gets a buffer in front of its gate, round
+# after round, as long as its latest register stays within the overshoot after the target. One
+# BUFx4f in front of a gate adds about 15 ps at SS. The target is returned, and the leaf
+# balancing keeps it, since the quantile of the shifted arrivals lies later.
+proc clock_balance::branch_gate {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {![string match BUF* $master] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc clock_balance_gates {clock quantile macro_lead write_lead tolerance overshoot rounds} {
+  estimate_parasitics -placement
+  set target [clock_balance::target $clock $quantile $macro_lead $write_lead]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set branches [dict create]
+    foreach pin [clock_balance::register_pins $clock] {
+      set gate [clock_balance::branch_gate [sta::sta_to_db_pin $pin]]
+      if {$gate ne ""} {
+        dict lappend branches [$gate getName] [get_property $pin arrival_max_rise]
+      }
+    }
+    set inserted 0
+    dict for {name arrivals} $branches {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      if {$mean >= $target - $tolerance || $latest + 15.0 > $target + $overshoot} continue
+      lassign [[$block findInst $name] getLocation] x y
+      set buffer gate_balance_${clock}_${round}_$inserted
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
+      incr inserted
+    }
+    utl::report [format "Gate balance %s round %d: %d buffers, target %.1f ps" $clock $round $inserted $target]
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+  }
+  return $target
 }

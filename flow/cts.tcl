@@ -1,6 +1,7 @@
 set stage_database $::env(BUILD)/tree/dge.odb
 source [file dirname [info script]]/setup.tcl
 file mkdir $::env(BUILD)/cts
+set eight_bank [string match dge_8bank* $::env(LEVEL)]
 
 # ROUTING MODEL
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -29,11 +30,19 @@ estimate_parasitics -placement
 # register mean at SS on the routed database of run release-1.1 (3.9 and 3.7 ps after it in
 # run trim-t2b), where the base's arrived 13.5 to 14.2 ps ahead. The trimmed revision aims them
 # 35 ps ahead, so that about the base's routed lead remains; their write data then have about
-# as much time as in the base.
-set write_lead [expr {$::env(REVISION) eq "trim" ? 35 : 15}]
+# as much time as in the base. Both eight-bank levels aim them 35 ps ahead too, since their
+# routed clock wires took 16 ps of a 15 ps lead back (run 8bank-full).
+set write_lead [expr {$::env(LEVEL) eq "dge" ? 15 : 35}]
 source [file dirname [info script]]/clock_balance.tcl
+
+# At the eight-bank level whole clock gate branches that arrive early are first delayed at the
+# gate, where one buffer moves a branch of up to 594 registers, ahead of the leaf balancing.
+set targets [dict create]
+if {$eight_bank} {
+  dict set targets clk_core [clock_balance_gates clk_core 0.9 40 $write_lead 8 20 8]
+}
 foreach {clock quantile} {clk_core 0.9 dma_clk 1.0 cfg_clk 0.9} {
-  clock_balance $clock $quantile 40 $write_lead 8 16
+  clock_balance $clock $quantile 40 $write_lead 8 16 [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : ""}]
 }
 
 # LEGALIZATION

@@ -2,11 +2,11 @@ set stage_database $::env(BUILD)/eco/dge.odb
 source [file dirname [info script]]/setup.tcl
 
 # THRESHOLD-VOLTAGE SWAPS
-# Chosen by the ECO stage on the rerouted block's extraction. A flavour swap keeps the
-# footprint and pins, so the routing stands.
+# Chosen by the ECO stage on the rerouted block's extraction and by the power recovery after
+# it. A flavour swap keeps the footprint and pins, so the routing stands.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set list [open $::env(BUILD)/eco/vt_swaps.txt]
+set list [open $::env(BUILD)/recover/vt_swaps.txt]
 set swapped 0
 foreach line [split [read $list] \n] {
   if {$line eq ""} continue

@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
   set index $count
   incr count
   set name [string map {\\ {}} [$inst getName]]
+  set names($index) $name
   set box [$inst getBBox]
   set boxes($index) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   set areas($index) [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -216,6 +217,15 @@ foreach index $pending {
 }
 
 # UNIT FILE
+# UNIT_NAMES, when set, also lists each instance's unit by name, for the power split by unit.
+if {[info exists ::env(UNIT_NAMES)]} {
+  set stream [open $::env(UNIT_NAMES) w]
+  for {set index 0} {$index < $count} {incr index} {
+    puts $stream "$names($index) $units($index)"
+  }
+  close $stream
+}
+
 set stream [open $units_file w]
 puts $stream "die [corners [$block getDieAreaPolygon]]"
 puts $stream "core [corners [$block getCoreAreaPolygon]]"

@@ -80,9 +80,9 @@ passed in 1,221 s on a clean clone of the state before release 2.0's run.
 
 | target | what it does |
 |---|---|
-| `make signoff THREADS=7` | both revisions to the GDS with sign-off, own checks and views, then the pin comparison (4 h 27 min, run release-1.2), with `RECORD=--record` filling `runs/signoff.csv` |
-| `make signoff-8bank` | the same for `dge_8bank` and `dge_8bank_trim` side by side, then their pin comparison and the trimmed row fault (5 h 19 min, run release-2.0) |
-| `make synth` to `finish` | one stage (`floorplan`, `global`, `place`, `tree`, `cts`, `grt`, `route`, `eco`) |
+| `make signoff THREADS=7` | the planned design: `dge_8bank` and `dge_8bank_trim` side by side to the GDS with sign-off, own checks and views, then their pin comparison and the trimmed row fault, as one run (5 h 19 min in run release-2.0, as `make signoff-8bank`), with `RECORD=--record` filling `runs/signoff.csv` |
+| `make signoff-4bank THREADS=7` | the same for the four-bank pair, `dge` and `dge_trim`, as one run of its own, never beside the eight-bank run (4 h 27 min in run release-1.2, as `make signoff`) |
+| `make synth` to `finish` | one stage (`floorplan`, `global`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `recover`) |
 | `make level-signoff` | sign-off and own checks of one revision |
 | `make views`, `check-floorplan`, `clock-report`, `xcheck`, `scan-shift`, `pin-compare`, `release-stamps` | hand-off views and own checks, each with a `-fault` target on a damaged copy that must fail |
 | `make layout-image`, `unit-image`, `loop-report`, `hash-bench`, `model` | pictures, the filter loop's paths, the hash bench, the Murphi models |
