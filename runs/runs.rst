@@ -346,3 +346,41 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (kit deck and router)
      - 61,842 and 61,619 instances, 59.0% and 65.2% of the free core
      - release-2.0.rst
+   * - baseline-2.0
+     - make signoff-8bank of commit 43bcc9f (release 2.0's stage scripts) at 7 threads; the
+       trimmed revision again from its routed database after an out-of-memory stop
+     - ``dge_8bank`` +5.5 ps, ``dge_8bank_trim`` +12.9 ps (sign-off, SIGNOFF PASS for both)
+     - 0
+     - +2.7 ps and +5.5 ps
+     - 0
+     - 0 (kit deck and router)
+     - as release-2.0; 48.54 and 47.90 mW, split by group and unit
+     - clock-power.rst
+   * - clock tree trials t0 to t6, c1 to c3, d0 to d2, n1, o1, o2
+     - tree and balancing on run baseline-2.0's placement, 2 threads each (n1: the cts stage)
+     - not timed (placement parasitics only)
+     - none
+     - n1: +5.0 ps
+     - none
+     - none
+     - clock group 11.2 to 18.4 mW with default activity, against 15.6 as released
+     - clock-power.rst
+   * - clock-power-a
+     - commit 94e3c26's tree, cts, grt, route and eco without the leaf outlier step, then
+       finish, sign-off, own checks and views, 6 threads
+     - +9.0 ps (sign-off: 29 passed, record failed on the lower power and cell area)
+     - 0
+     - +5.4 ps
+     - 0
+     - 0 (kit deck and router)
+     - 60,251 instances, 56.4%; 47.37 mW, clock slew 48.4 ps
+     - clock-power.rst
+   * - clock-power-a-rec
+     - run clock-power-a's ECO database through the recover and finish stages, then sign-off
+     - +11.1 ps (sign-off: 29 passed, record failed on the lower power and cell area)
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 (kit deck and router)
+     - 60,251 instances; 46.99 mW, of it 17.58 mW in the logic
+     - clock-power.rst

@@ -30,11 +30,19 @@ trial-synthesis).
 | instances | budget 63,911 and 63,931 (four-bank: about 48,000) | 61,842 | 61,619 | 55,097 | 54,276 |
 | static IR drop, worst rail | 3% | 0.96% | 1.06% | 0.96% | 1.12% |
 | power, workload at TT (estimate) | not specified | 48.54 mW | 47.90 mW | 39.14 mW | 38.35 mW |
+| of it the logic and the macros | not specified | 19.13 and 29.41 mW | 18.49 and 29.41 mW | 18.21 and 20.93 mW | not recorded |
+| SLVT share of standard cells (own check) | at most 25% | 2.8% | 2.7% | 3.0% | 2.5% |
+| dma_clk and cfg_clk setup at SS | 1,250 ps and 5,000 ps | +36.5 ps and +2,103.9 ps | +41.5 ps and +2,098.8 ps | not recorded | not recorded |
 | DRC, LVS, router | clean | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
 | sign-off | SIGNOFF PASS, then `--release` | PASS, 29 checks; `--release` passed | PASS, 30 checks; `--release` passed | PASS, 29 checks; passed | PASS, 30 checks; passed |
 | own checks | pass | pass | pass | pass | pass |
 
-Timing is sign-off's, on its own extraction of the routed layout. Figures that rest on the
+Timing is sign-off's, on its own extraction of the routed layout. The logic and macro split,
+the SLVT share and the `dma_clk` and `cfg_clk` setup of the eight-bank pair come from run
+baseline-2.0, a rebuild of the release 2.0 flow whose every sign-off figure equals run
+release-2.0's (run record clock-power): the split from `scripts/power_split.py`, the share from
+`check_floorplan`, the two clocks' setup from the flow's report on the final database, which
+equals sign-off's timing. Figures that rest on the
 macros' typical-only view, power and IR among them, are estimates. Each level's detail is in
 [doc/levels.rst](doc/levels.rst).
 
@@ -46,9 +54,16 @@ own check, the views, the pin comparison and the trimmed row fault passed. `sign
 `dge_8bank` and on `dge_8bank_trim`. `signoff/pending` is empty. The release notes are in
 [doc/releases.rst](doc/releases.rst).
 
-Release 1.2 (commit b1f338a, run release-1.2) keeps the four-bank pair. Its stage scripts are
-unchanged, and `make release-stamps` shows all 20 stage stamps of `dge` and `dge_trim` equal to
-that run's.
+Release 1.2 (commit b1f338a, run release-1.2) keeps the four-bank pair. Since commit 94e3c26 the
+tree, cts and finish stage scripts read the level's settings themselves and the flow has a
+recover stage, so `make release-stamps` no longer shows the four-bank stamps equal. The
+four-bank pair's own settings are unchanged, but it must sign off again in a clean run of
+`make signoff-4bank` before its next release. That run has not been made.
+
+Work towards release 2.1 (power recovery at the same sign-off) is under way: the clock tree of
+both eight-bank levels and the recover stage changed in commit 94e3c26, and one trial build of
+`dge_8bank` with the new tree is recorded in run record clock-power. No release run of the new
+flow has been made, so the released state is still release 2.0.
 
 ## Tools
 
@@ -103,7 +118,19 @@ views in the [integration notes](doc/integration.rst).
 - Signoff's mutants never reach a unit bench, so the CRC-40 constant-slot mutant survives (29 of
   30). The hash bench and its fault entry cover it.
 - `dge_trim` has thin margins: +2.8 ps setup at SS and +0.9 ps hold at FF.
-- `dge_8bank`: its clock slew at TT is 59.4 ps against the limit of 60 ps, at a leaf in bank 0's
-  epoch marks (run release-2.0; 47.9 ps in run 8bank-tree).
+- `dge_8bank` release 2.0: its clock slew at TT is 59.4 ps against the limit of 60 ps. The cause
+  is a bank 0 register that the tree builder hung on an H2 gate leaf 98 um away (run record
+  clock-power). The tree of commit 94e3c26 gave 48.4 ps in the trial build clock-power-a, which
+  is not a release.
 - `dge_8bank`: inside the branches that one clock gate drives across the row (F1, F2, H2, the
-  second packer stage) the registers still lie 44 to 62 ps apart after the tree.
+  second packer stage) the registers lie 44 to 62 ps apart after the tree, because the builder
+  splits such a tree once and drives the far leaves over 50 to 95 um of unbuffered wire. Gate
+  clones gave each part a tree of its own and more power (trials t3, c2 and c3), so the
+  balancing still evens these branches out.
+- Power towards release 2.1: the logic's workload power fell from 19.13 mW (release 2.0) to
+  17.96 mW with the new tree and to 17.58 mW with the recover stage as well, on `dge_8bank`
+  only, against a target of 17.2 mW. The trimmed revision has not been built with the new flow.
+- Non-default rules on the clock trunks (`-apply_ndr half`) passed the tree, cts and global
+  route stages with no `ODB-0445`, but the routed result was not judged, so the tree is still
+  built with `-apply_ndr none`.
+- The four-bank pair has not signed off with the flow of commit 94e3c26 (`make signoff-4bank`).
