@@ -447,9 +447,11 @@ Not done or not judged
 - Trial B (non-default rules on the upper half of the tree) was stopped during its detailed
   route, so the rule's routed effect, including on the clock nets' coupling and switching power,
   is unknown.
-- The power target of 17.2 mW for the logic is missed by 0.38 mW in the best variant. Next in
-  line are a recovery with thresholds below 45 ps, the clock nets' spacing rule, and smaller
-  leaf buffers, each to be judged on one routed run.
+- The power target of 17.2 mW for the logic is missed by 0.38 mW in the best variant. A copy of
+  the recover stage with a last threshold of 35 ps, run on trial A's ECO database, kept 29,740
+  swaps, only 68 more, so lower thresholds alone will not close the gap. It was not finished or
+  signed off. Next in line are the clock nets' spacing rule and smaller leaf buffers, each to be
+  judged on one routed run.
 - The four-bank pair was not rebuilt.
 - The power figures with OpenSTA's default activity rank trials only. Every figure of the before
   and after tables is sign-off's, on the workload's activity.
