@@ -91,7 +91,7 @@ It runs three jobs side by side with 4 threads each. One runs `signoff run signo
 --only lock,design,bench,coverage,mutants` (flush counter bench cut to 64 drops), the four-state
 reset check and the hash bench. The others take the base and `dge_8bank` (after its lock, design and
 bench checks) through global placement with the floorplan check and `signoff run --early`. It
-passed in 1,221 s on a clean clone of the state before release 2.0's run.
+passed in 662 s on a clean clone of commit 17d1739.
 
 | target | what it does |
 |---|---|
