@@ -57,8 +57,9 @@ own check, the views, the pin comparison and the trimmed row fault passed. `sign
 Release 1.2 (commit b1f338a, run release-1.2) keeps the four-bank pair. Since commit 94e3c26 the
 tree, cts and finish stage scripts read the level's settings themselves and the flow has a
 recover stage, so `make release-stamps` no longer shows the four-bank stamps equal. The
-four-bank pair's own settings are unchanged, but it must sign off again in a clean run of
-`make signoff-4bank` before its next release. That run has not been made.
+four-bank pair's tree and balancing settings are unchanged, but the recover stage applies to
+it too, so it must sign off again in a clean run of `make signoff-4bank` before its next
+release. That run has not been made.
 
 Work towards release 2.1 (power recovery at the same sign-off) is under way: the clock tree of
 both eight-bank levels and the recover stage changed in commit 94e3c26, and one trial build of
