@@ -190,6 +190,10 @@
     expect_count("type 2 drops for a full buffer", dropped_full_only[2], 12);
 
     bucket_rate_bits();
+    fill_flow_pool();
+    depth_raise(1'b0);
+    depth_raise(1'b1);
+    rate_raise();
   endtask
 
   // BUCKET RATE BITS
@@ -265,6 +269,70 @@
         bucket_case(line % TYPES, 1'b1, bucket_cases[line]);
       end
     end
+  endtask
+
+  // RAISED DEPTH AND RATE
+  // A bucket full at 40 bytes keeps its level when its depth is raised, and then
+  // refills at its rate. A bucket at a depth below 32 bytes never passes a record,
+  // whatever happens to its rate. The link is held so that the counter tells first.
+  task automatic read_passed(input int kind, output int value);
+    logic [31:0] data;
+    read_register(address_counter(kind, COUNTER_PASSED), data);
+    value = int'(data);
+  endtask
+
+  task automatic depth_raise(input logic aggregate);
+    int passed_before;
+    int passed_after;
+    string bucket;
+    bucket = aggregate ? "aggregate" : "type 0";
+    dma_ready_mode = 0;
+    write_register(address_rate(0), 32'(RATE_CLAMP));
+    write_register(address_depth(0), aggregate ? 32'(DEPTH_CLAMP) : 32'd40);
+    write_register(ADDRESS_AGGREGATE_RATE, 32'(RATE_CLAMP));
+    write_register(ADDRESS_AGGREGATE_DEPTH, aggregate ? 32'd40 : 32'(DEPTH_CLAMP));
+    wait_buckets_full(2000);
+    write_register(aggregate ? ADDRESS_AGGREGATE_RATE : address_rate(0), 32'd1);
+    write_register(aggregate ? ADDRESS_AGGREGATE_DEPTH : address_depth(0), 32'(DEPTH_CLAMP));
+    core_cycles(40);
+    read_passed(0, passed_before);
+    for (int number = 0; number < 8; number++) send(number % 4, 2'd0, sequenced(random_field()));
+    wait_links_idle(2000);
+    read_passed(0, passed_after);
+    expect_count($sformatf("%s bucket full at 40 bytes, depth raised to 224 at a rate of 1/65536 byte per cycle, records passed of 8",
+                           bucket), passed_after - passed_before, 1);
+    dma_ready_mode = 1;
+    drain(20000);
+  endtask
+
+  task automatic rate_raise();
+    int passed_before;
+    int passed_after;
+    dma_ready_mode = 0;
+    write_register(address_depth(0), 32'd31);
+    write_register(address_rate(0), 32'(RATE_CLAMP));
+    write_register(ADDRESS_AGGREGATE_RATE, 32'(RATE_CLAMP));
+    write_register(ADDRESS_AGGREGATE_DEPTH, 32'(DEPTH_CLAMP));
+    wait_buckets_full(2000);
+    read_passed(0, passed_before);
+    for (int round = 0; round < 6; round++) begin
+      write_register(address_rate(0), 32'd0);
+      core_cycles(20);
+      fork
+        traffic(160, 4'b0001, 2);
+        begin
+          core_cycles(20 + round);
+          write_register(address_rate(0), 32'(RATE_CLAMP));
+        end
+      join
+      wait_links_idle(2000);
+    end
+    read_passed(0, passed_after);
+    expect_count("type 0 bucket at a depth of 31 bytes, rate raised from 0 to the clamp six times under a digest a cycle, records passed",
+                 passed_after - passed_before, 0);
+    dma_ready_mode = 1;
+    drain(20000);
+    write_register(address_depth(0), 32'(DEPTH_CLAMP));
   endtask
 
   // DUPLICATES
@@ -851,6 +919,41 @@
     if (data !== VALUE_B) fail($sformatf("read after a cfg reset in the release phase returned %h", data));
   endtask
 
+  // A write is acknowledged and the user still holds reg_req when a cfg reset
+  // starts. It lowers reg_req some cycles after the pin rises and raises the next
+  // write as soon as reg_ack is 0, and that write must be performed.
+  task automatic cfg_reset_held_after_acknowledge(input int delay);
+    logic seen;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    first_value = 32'(1000 + delay);
+    second_value = 32'(2000 + delay);
+    register_request(1'b1, address_window(0), first_value);
+    wait_acknowledge(400, seen);
+    if (!seen) fail("no acknowledge for the write held through a cfg reset");
+    configuration_write(address_window(0), first_value);
+    repeat (2) @(negedge cfg_clk);
+    #0.1;
+    rst_cfg_n = 1'b0;
+    repeat (16) @(negedge cfg_clk);
+    #0.1;
+    rst_cfg_n = 1'b1;
+    repeat (delay) @(negedge cfg_clk);
+    #0.1;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge cfg_clk);
+    register_request(1'b1, address_window(1), second_value);
+    wait_acknowledge(400, seen);
+    if (!seen) fail("no acknowledge for the write raised after the cfg reset");
+    configuration_write(address_window(1), second_value);
+    register_release();
+    read_register(address_window(1), first_value);
+    if (first_value !== second_value)
+      fail($sformatf("WINDOW_1 reads %0d after its write was acknowledged, expected %0d: reg_req of the write before was held through a cfg reset and lowered %0d cfg cycles after the pin rose",
+                     first_value, second_value, delay));
+    check_configuration(address_window(0));
+  endtask
+
   task automatic test_register_reset();
     $display("BENCH checks: reads and writes with a core reset or a cfg reset in each phase of the handshake, and the read after a core reset that ends just before reg_req falls");
     for (int delay = 0; delay < 8; delay++) begin
@@ -870,6 +973,9 @@
     end
     for (int delay = 0; delay < 6; delay++) begin
       cfg_reset_after_release(delay);
+    end
+    for (int delay = 0; delay < 14; delay++) begin
+      cfg_reset_held_after_acknowledge(delay);
     end
     pulse_core_reset(20);
     wait_core_running();
