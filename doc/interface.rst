@@ -399,9 +399,9 @@ A write is performed in one core cycle between ``reg_req`` rising and ``reg_ack`
   active map and key mask that a digest uses come from the same commit. Once a digest has used a
   new value, no digest picked after it uses the old one.
 - Staging registers have no effect until ``COMMIT`` is written.
-- Rates and depths change the refill from the cycle of the write on, and the cap from the cycle
-  after it. A depth written below a
-  bucket's level cuts the level to the new depth at the next refill.
+- A rate or depth takes effect in the core cycle after its write, in the refill and the cap
+  alike. A depth written below a bucket's level cuts the level to the new depth at the next
+  refill.
 
 Resets
 ------
