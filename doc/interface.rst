@@ -244,8 +244,11 @@ The port uses a four-phase handshake on ``cfg_clk``.
 4. The block lowers ``reg_ack``. ``reg_ack`` stays 1 until ``reg_req`` is seen low.
 
 The next request may be raised once ``reg_ack`` is 0. The block starts it at least four
-``cfg_clk`` cycles after ``reg_ack`` fell. With no reset active, ``reg_ack`` rises within 16
-``cfg_clk`` cycles after the later of ``reg_req`` rising and the previous ``reg_ack`` falling.
+``cfg_clk`` cycles after ``reg_ack`` fell. A request that falls before ``reg_ack`` rises is not
+acknowledged, and its access may or may not have been performed. Each rise of ``reg_ack``
+answers the request that is high at that time. With no reset active, ``reg_ack`` rises within 16
+``cfg_clk`` cycles after the latest of ``reg_req`` rising, the previous ``reg_ack`` falling and a
+previous ``reg_req`` falling before its acknowledge.
 Any access can be repeated without harm, because reads have no side effects and writes store a
 value.
 
@@ -443,6 +446,7 @@ the pin's new level. If the pin changes close to an edge, edge 1 may be the next
    * - cfg
      - Drops ``reg_ack`` and any request in progress.
      - The block waits at least four ``cfg_clk`` cycles, then starts an access if ``reg_req`` is 1.
+       That access is acknowledged only if ``reg_req`` stays 1 until then.
 
 Register port under resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +476,9 @@ reset values. A write performed after the reset stays.
    * - ``reg_ack`` high, ``reg_req`` high
      - The access completes with the data read before the reset.
      - ``reg_ack`` falls while ``reg_req`` is 1. The access was performed. A user that had not yet
-       taken the acknowledge repeats it.
+       taken the acknowledge repeats it. A user that had taken it lowers ``reg_req``. The block may
+       have performed the access again by then, but does not acknowledge it, and the next request
+       is performed and acknowledged on its own.
    * - ``reg_req`` low, ``reg_ack`` not yet 0
      - No effect at the port.
      - ``reg_ack`` falls. The access is complete.

@@ -120,7 +120,9 @@ The model is free-running except for three timing facts of the design:
   than one dma cycle after d_ack (see the findings below).
 
 The register port's four-cycle guard count is not modelled, and the model passes with the
-guard ending on ack_s low alone.
+guard ending on ack_s low alone. The model's user holds ``reg_req`` until ``reg_ack`` rises, so a
+request that falls before its acknowledge, which the port closes with no acknowledge, is not
+modelled. Test ``register_reset`` covers it after a cfg reset.
 
 The checks are:
 

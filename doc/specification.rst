@@ -354,10 +354,13 @@ the access on the configuration registers and counters.
    * - cfg state
      - Behaviour
    * - IDLE
-     - When ``reg_req`` is seen high, the command is latched and ``req_core`` = 1.
+     - When ``reg_req`` is high both at the pin and in its register, the command is latched from
+       the pins and ``req_core`` = 1.
    * - WAIT
-     - When ``ack_s`` = 1, ``reg_rdata`` is loaded from the core's read-data hold register,
-       ``req_core`` = 0 and ``reg_ack`` = 1.
+     - When ``ack_s`` = 1, ``req_core`` = 0. If ``reg_req`` has stayed high at the pin since the
+       command was latched, ``reg_rdata`` is loaded from the core's read-data hold register,
+       ``reg_ack`` = 1 and the port enters ACKED. Otherwise the request fell before its
+       acknowledge, so the port enters GUARD with ``reg_ack`` = 0 and ``reg_rdata`` unchanged.
    * - ACKED
      - When ``reg_req`` is seen low, ``reg_ack`` = 0.
    * - GUARD

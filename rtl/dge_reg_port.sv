@@ -27,8 +27,10 @@ module dge_reg_port (
   logic [1:0] state;
   logic [1:0] guard_count;
   logic       request_seen;
+  logic       request_dropped;    // reg_req fell before its acknowledge
   logic       ack_synced;
   logic       command_load;
+  logic       acknowledge;
   logic       read_data_load;
   logic       command_clk;
   logic       read_data_clk;
@@ -47,26 +49,39 @@ module dge_reg_port (
   // HANDSHAKE
   // After an acknowledge the port waits in GUARD until the core has dropped its
   // own, so that a late acknowledge is never taken for the next request. A cfg
-  // reset enters GUARD for the same reason.
+  // reset enters GUARD for the same reason. An access starts, and is
+  // acknowledged, only while reg_req is high both at the pin and in its register.
+  // A request that falls before its acknowledge is closed through GUARD with no
+  // acknowledge, since the user may already have raised the next one.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= GUARD;
-      guard_count <= 2'd0;
-      req_core    <= 1'b0;
-      reg_ack     <= 1'b0;
+      state           <= GUARD;
+      guard_count     <= 2'd0;
+      req_core        <= 1'b0;
+      reg_ack         <= 1'b0;
+      request_dropped <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          request_dropped <= 1'b0;
+          if (command_load) begin
             req_core <= 1'b1;
             state    <= WAIT;
           end
         end
         WAIT: begin
+          if (!reg_req) begin
+            request_dropped <= 1'b1;
+          end
           if (ack_synced) begin
             req_core <= 1'b0;
-            reg_ack  <= 1'b1;
-            state    <= ACKED;
+            if (acknowledge) begin
+              reg_ack <= 1'b1;
+              state   <= ACKED;
+            end else begin
+              guard_count <= 2'd0;
+              state       <= GUARD;
+            end
           end
         end
         ACKED: begin
@@ -90,7 +105,7 @@ module dge_reg_port (
   // COMMAND
   // The user holds the command pins stable while reg_req is high, so they are
   // taken straight from the pins one cycle after the request is registered.
-  assign command_load = (state == IDLE) & request_seen;
+  assign command_load = (state == IDLE) & request_seen & reg_req;
 
   dge_clock_gate command_gate (
     .clk         (clk),
@@ -106,7 +121,8 @@ module dge_reg_port (
   end
 
   // READ DATA
-  assign read_data_load = (state == WAIT) & ack_synced;
+  assign acknowledge    = (state == WAIT) & ack_synced & reg_req & request_seen & ~request_dropped;
+  assign read_data_load = acknowledge;
 
   dge_clock_gate read_data_gate (
     .clk         (clk),
