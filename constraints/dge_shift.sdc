@@ -17,16 +17,36 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The macro has a typical view only, so its own delays get 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The macro has a typical view only. Its delays and its setup and hold checks are scaled by the
+# kit's own corner ratios (specification, Macro timing). Sign-off reads one corner a session and
+# gets that corner's window, and a session that holds several corners gets the window over all.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set macro_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] == 1} {
+  set macro_corner $::env(CORNERS)
+} else {
+  set macro_corner all
+}
+# Setup and hold checks are scaled by -late and -early -cell_check. Over all corners the hold
+# check takes the fast corner's factor, since at the slow corner the paths to the macro are
+# about 1.8 times slower and the fast corner binds.
+switch -- $macro_corner {
+  slow - ss     { set macro_window {0.90 1.514 1.514 1.514} }
+  fast - ff     { set macro_window {0.71 1.10 1.10 1.10} }
+  typical - tt  { set macro_window {0.90 1.10 1.10 1.10} }
+  all           { set macro_window {0.71 1.514 1.514 1.10} }
+  default       { error "no macro derates for corner $macro_corner" }
+}
+lassign $macro_window macro_early macro_late macro_setup macro_hold
+set macro_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay $macro_early $macro_cells
+set_timing_derate -late -cell_delay $macro_late $macro_cells
+set_timing_derate -late -cell_check $macro_setup $macro_cells
+set_timing_derate -early -cell_check $macro_hold $macro_cells
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-
-# Shift mode holds scan_en high, which also holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
@@ -79,6 +99,22 @@ set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[9]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[9]}]
+
+# SCAN ENABLE
+# The tester drives scan_en with the 4 ns budget against each domain's clock, since it reaches
+# the scan flops and clock gates of all three. Each register is timed against the copy of its
+# own clock. The copies that reach another domain's registers are no crossing and are cut.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 4000 $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$dma_outside -max 4000 -add_delay $scan_enable
+set_input_delay {*}$dma_outside -min 0 -add_delay $scan_enable
+set_input_delay {*}$cfg_outside -max 4000 -add_delay $scan_enable
+set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_enable
+# scan_en copies launched on another domain's clock
+set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks {dma_clk cfg_clk}]
+set_false_path -from [get_clocks dma_clk] -through $scan_enable -to [get_clocks {clk_core cfg_clk}]
+set_false_path -from [get_clocks cfg_clk] -through $scan_enable -to [get_clocks {clk_core dma_clk}]
 
 # RESET PINS
 # The chip asserts each reset pin asynchronously into its own synchronizer, so the pins are

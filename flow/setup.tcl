@@ -116,13 +116,17 @@ proc report_tree {label} {
 }
 
 # SHIFT MODE HOLD
-# Shift mode differs from functional mode for hold only in scan_en, which is held high, and in the
+# Shift mode differs from functional mode for hold only in scan_en, which switches, and in the
 # scan ports, which get a minimum budget of 0 at the chain clock's mean arrival instead of no
-# hold check. These are laid over the functional constraints for a hold repair, and reading the
-# functional constraints again restores them.
+# hold check. scan_en has that budget against each domain's clock, and the functional
+# constraints already cut hold between the domains. These are laid over the functional
+# constraints for a hold repair, and reading the functional constraints again restores them.
 proc shift_hold_constraints {} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_enable
+  set_input_delay {*}[at_mean_arrival dma_clk] -min 0 -add_delay $scan_enable
+  set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay $scan_enable
   set scan_inputs [get_ports {scan_in[*]}]
   unset_path_exceptions -hold -from $scan_inputs
   set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]
