@@ -162,8 +162,8 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other, and the block needs no phase relation between
-them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks run at 100 MHz and
-``scan_en`` is 1.
+them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks run at 100 MHz, and
+``scan_en`` is 1 while the chains shift and may change with the budget below.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +346,16 @@ driven by ``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF.
      - 4 ns
      - 4 ns
      - 10 ns
+   * - ``scan_en``, shift mode only
+     - each of the three
+     - 4 ns
+     -
+     - 10 ns
 
 In functional mode the scan ports and the three reset pins have no budget against a clock. They
-are bounded to 941 ps from or to the pin, without a hold check, in ``dge_func.sdc``.
+are bounded to 941 ps from or to the pin, without a hold check, in ``dge_func.sdc``, and
+``scan_en`` is held at 0. In shift mode ``scan_en`` is timed against each domain's clock, and
+each register against its own domain's copy.
 
 Resets
 ------
@@ -413,7 +420,8 @@ Macro models
 ------------
 
 The eight ``fakeregfile_128x64`` macros have a typical Liberty view only. The same view stands in
-at every corner, with 10% early and late derates on its delays, and each macro's power is its
+at every corner, with its delays and its setup and hold checks scaled by the kit's own corner
+ratios (specification, Macro timing: 1.514 late at SS, 0.71 early at FF), and each macro's power is its
 Liberty power plus the specification's 2 mW. Every figure that rests on that view is therefore an
 estimate: the macros' power and with it the block's power, current and IR drop, and any timing arc
 of the models whose path runs through a macro.

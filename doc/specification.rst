@@ -52,9 +52,11 @@ Clocks and resets
   synchronizer output. Flops take it as a synchronous, active-high reset, because no ASAP7 scan flop
   has an asynchronous reset. Datapath flops, synchronizer flops and the type-buffer pointers have no
   reset.
-- Modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 10 ns and ``scan_en`` is 1.
+- Modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 10 ns, and ``scan_en``
+  is 1 while the chains shift.
 - Setup uncertainty is 3% of each period and hold uncertainty 8 ps. OCV is 5% early and late on
-  cells and nets, and 10% on the macros, which have only a typical view.
+  cells and nets. The macros have only a typical view, so their delays and checks are scaled per
+  corner as derived under Macro timing.
 
 Pipeline
 --------
@@ -530,16 +532,73 @@ placement. ``SDFH`` has only ``QN``, so chains invert between cells.
   about 1,400 flops, or 14 us per load.
 - In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` are excepted from timing
   with a written reason.
+- In ``shift``, ``scan_en`` is timed as an input with the tester's 4 ns against each domain's
+  clock, since it reaches the scan flops and clock gates of all three. Each register is timed
+  against its own domain's copy, and the copies that reach another domain are cut. Its buffer
+  tree must reach every ``SE`` pin within the 10 ns shift period.
 - The macros are not on the chains.
 
 Sizes and margins
 -----------------
 
+Macro timing
+~~~~~~~~~~~~
+
+The ``fakeregfile_128x64`` view is typical only (218 ps clock to read data, 50 ps setup and hold).
+We scale it by the kit's own corner ratios, taken by ``scripts/macro_derate.py`` from the first
+table entry (smallest slew and load) of two LVT arcs, the flop's clock to output and a buffer,
+since LVT is the flavour of the design's flops and clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc
+     - TT (ps)
+     - SS (ps)
+     - FF (ps)
+     - SS/TT, FF/TT
+   * - ``DFFHQNx1_ASAP7_75t_L`` clock to ``QN``, rise
+     - 36.96
+     - 51.66
+     - 28.09
+     - 1.398, 0.760
+   * - ``DFFHQNx1_ASAP7_75t_L`` clock to ``QN``, fall
+     - 34.77
+     - 50.13
+     - 25.98
+     - 1.442, 0.747
+   * - ``BUFx2_ASAP7_75t_L``, rise
+     - 14.05
+     - 19.09
+     - 10.97
+     - 1.359, 0.781
+   * - ``BUFx2_ASAP7_75t_L``, fall
+     - 14.81
+     - 21.11
+     - 11.30
+     - 1.425, 0.763
+
+- The largest SS ratio, 1.442, with the 5% OCV on top gives a late factor of 1.514 at SS. The
+  smallest FF ratio, 0.747, with 5% early gives 0.71 at FF.
+- Each corner's window also covers the typical view's 10% either way. SS is timed at 0.90 early
+  and 1.514 late, FF at 0.71 and 1.10, and TT at 0.90 and 1.10.
+- The macro's setup and hold come from its own internal delays, so they are scaled with its
+  delays, by 1.514 at SS (75.7 ps) and 1.10 at FF and TT (55 ps). The kit's own flop holds do
+  not shrink at FF, so the hold check is not cut below the typical view there.
+- Sign-off reads one corner a session and gets that corner's window. The flow times all three
+  corners in one session, so it takes 0.71 early and 1.514 late on the delays and 1.514 on the
+  setup check. Its hold check takes the FF factor, 1.10, since the paths to the macro are about
+  1.8 times slower at SS than at FF and FF binds.
+- At SS the macro's clock to read data is 218 x 1.514 = 330 ps, 90 ps more than under a flat
+  10%, and its setup 75.7 ps, 25.7 ps more than unscaled. Every figure that rests on the macro
+  remains an estimate.
+
 Filter loop at SS
 ~~~~~~~~~~~~~~~~~
 
 We estimated the long arm with a gate chain timed in OpenSTA on the SS LVT Liberty (0.63 V,
-100 C), with 2 fF on each gate output, a 5% late derate on cells and 10% on the macro. Wire
+100 C), with 2 fF on each gate output, a 5% late derate on cells and the macro's SS factor. Wire
 resistance, net derate and clock skew are left out. Trial synthesis replaces these figures.
 
 .. list-table::
@@ -549,9 +608,9 @@ resistance, net derate and clock skew are left out. Trial synthesis replaces the
    * - Segment
      - Minimum-size cells (ps)
      - Upsized compare (ps)
-   * - Macro read clock to read data (218 ps plus 10%)
-     - 240
-     - 240
+   * - Macro read clock to read data (218 ps x 1.514, Macro timing)
+     - 330
+     - 330
    * - Compare at the bank slice (XNOR, five-level AND tree, age check beside it)
      - 335
      - 210
@@ -571,11 +630,11 @@ resistance, net derate and clock skew are left out. Trial synthesis replaces the
      - 28
      - 28
    * - Total
-     - 861
-     - 723
+     - 951
+     - 813
    * - Margin in 941 ps
-     - 80
-     - 218
+     - -10
+     - 128
 
 The age check keeps pace with the equality tree because the window bounds it compares the stamp
 against are formed from the time and window at F0. The early bank clock adds to the margin.
@@ -1100,7 +1159,7 @@ release-1.1, so the hit register can capture up to 4 ps earlier than the lead co
    * - Long arm at SS, without wire
      - ps
    * - Macro read clock to read data
-     - 240
+     - 330
    * - Compare at the bank slice
      - 210
    * - Bank select and forwarding priority
@@ -1112,9 +1171,9 @@ release-1.1, so the hit register can capture up to 4 ps earlier than the lead co
    * - Capture clock ahead of the banks' lead
      - 4
    * - Total
-     - 702
+     - 792
    * - Left in 941 ps for wire and margin
-     - 239
+     - 149
 
 The four-bank layout gives the cost of wire that crosses between channels. In run base-chain (run
 record hold-buffers), one net from the record queue's last write-data gate (``AO21x2``) to four
@@ -1145,18 +1204,18 @@ estimate under Filter loop at SS allowed 59 ps for 55 um.
      - 79 ps
    * - Margin for detours, net derate and repair
      -
-     - 160 ps
+     - 70 ps
 
-- The margin is 58 ps below the base estimate's 218 ps. The extra OR level, the capture clock
+- The margin is 58 ps below the base estimate's 128 ps. The extra OR level, the capture clock
   and the two short wires that the base estimate left out account for it.
 - No net in the loop crosses from one channel to another unbuffered, since the 110 ps of run
   base-chain would take two thirds of the margin. Each bank's hit bit is a net of its own, and
   only hit bits leave the channels.
 - The write side ends at the banks' pins and is not part of the loop. The F2 entry (58 bits) and
-  the eight write enables have 941 - 80.7 (``SDFHx1`` clock to ``QN``, run base-chain) - 50
-  (macro setup) - 40 (the banks' clock lead) - 28 (setup uncertainty) = 742 ps to reach the
+  the eight write enables have 941 - 80.7 (``SDFHx1`` clock to ``QN``, run base-chain) - 75.7
+  (macro setup at SS) - 40 (the banks' clock lead) - 28 (setup uncertainty) = 717 ps to reach the
   farthest bank 41.1 um from the spine. Each bit gets a buffer per channel, so that no net is
-  like run base-chain's. The F0 fields from the hash have the same 742 ps over about 70 um.
+  like run base-chain's. The F0 fields from the hash have the same 717 ps over about 70 um.
 
 We ran ``make REVISION=8bank floorplan THREADS=4`` and the floorplan check on its database, which
 passes 49 of 51 items. The keep-out item fails on the cells that are not placed yet, and the scan
