@@ -31,7 +31,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 # Setup and hold checks are scaled by -late and -early -cell_check. Over all corners the hold
 # check takes the fast corner's factor, since at the slow corner the paths to the macro are
 # about 1.8 times slower and the fast corner binds.
-switch -- $macro_corner {
+switch -- [string tolower $macro_corner] {
   slow - ss     { set macro_window {0.90 1.514 1.514 1.514} }
   fast - ff     { set macro_window {0.71 1.10 1.10 1.10} }
   typical - tt  { set macro_window {0.90 1.10 1.10 1.10} }

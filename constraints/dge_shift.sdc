@@ -30,7 +30,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 # Setup and hold checks are scaled by -late and -early -cell_check. Over all corners the hold
 # check takes the fast corner's factor, since at the slow corner the paths to the macro are
 # about 1.8 times slower and the fast corner binds.
-switch -- $macro_corner {
+switch -- [string tolower $macro_corner] {
   slow - ss     { set macro_window {0.90 1.514 1.514 1.514} }
   fast - ff     { set macro_window {0.71 1.10 1.10 1.10} }
   typical - tt  { set macro_window {0.90 1.10 1.10 1.10} }
@@ -101,9 +101,10 @@ set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[9]}]
 
 # SCAN ENABLE
-# The tester drives scan_en with the 4 ns budget against each domain's clock, since it reaches
-# the scan flops and clock gates of all three. Each register is timed against the copy of its
-# own clock. The copies that reach another domain's registers are no crossing and are cut.
+# scan_en reaches the scan flops and clock gates of all three domains, so it has the tester's
+# budget against each domain's clock. The tester drives the three clocks from one time base in
+# this mode, so each copy times every register at the shift period, and the crossing bounds
+# below start at registers and leave scan_en out.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max 4000 $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
@@ -111,10 +112,6 @@ set_input_delay {*}$dma_outside -max 4000 -add_delay $scan_enable
 set_input_delay {*}$dma_outside -min 0 -add_delay $scan_enable
 set_input_delay {*}$cfg_outside -max 4000 -add_delay $scan_enable
 set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_enable
-# scan_en copies launched on another domain's clock
-set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks {dma_clk cfg_clk}]
-set_false_path -from [get_clocks dma_clk] -through $scan_enable -to [get_clocks {clk_core cfg_clk}]
-set_false_path -from [get_clocks cfg_clk] -through $scan_enable -to [get_clocks {clk_core dma_clk}]
 
 # RESET PINS
 # The chip asserts each reset pin asynchronously into its own synchronizer, so the pins are
@@ -128,26 +125,26 @@ set_false_path -hold -from $reset_pins
 # first stage or starts at data held stable behind a synchronized handshake (Gray pointers, the
 # buffer handshake, the register command and read data). Each direction that has paths is bounded
 # to one core period, which keeps the skew between pointer bits and the handshake's two-cycle
-# margin. The bounds are set between clocks, not on register names, which synthesis may change.
-# Hold has no meaning between the domains.
+# margin. The bounds start at all registers of a clock, not at register names, which synthesis
+# may change. Hold has no meaning between the domains.
 
 # Write pointers and the buffer's up flag, core to DMA.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks dma_clk]
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks dma_clk]
 # Hold is not checked between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks dma_clk]
 
 # Read pointers and the buffer's acknowledge, DMA to core.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks clk_core]
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock dma_clk] -to [get_clocks clk_core]
 # Hold is not checked between asynchronous clocks.
 set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks clk_core]
 
 # Register acknowledge and read data, core to cfg.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks cfg_clk]
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks cfg_clk]
 # Hold is not checked between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks cfg_clk]
 
 # Register request and command, cfg to core.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk_core]
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk_core]
 # Hold is not checked between asynchronous clocks.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk_core]
 
