@@ -222,8 +222,10 @@ DMA link
   (type 0 first after a DMA reset). A type with records waits at most three other batches.
 - Each type's records appear in the order in which they were passed, and each passed record is
   sent once, except as given under Resets.
-- With ``dma_tx_ready`` held at 1, a word is sent in each ``dma_clk`` cycle while a record that
-  was passed more than 48 core cycles earlier is waiting, across batch boundaries too. A batch has
+- At every rising edge of ``dma_clk`` at which ``dma_tx_ready`` is 1, even the first after it was
+  0, a word is sent while a record that was passed more than 48 core cycles earlier is waiting,
+  across batch boundaries too. After a DMA reset this holds from edge 6 after the pin rises. A core
+  reset does not suspend it, because the records that it discards are no longer waiting. A batch has
   fewer than 8 records only if no further record of its type had been passed 48 core cycles before
   the batch starts. The 48 cycles cover up to seven records ahead in the queue and the pointer
   crossing.
@@ -241,14 +243,16 @@ The port uses a four-phase handshake on ``cfg_clk``.
    which ``reg_ack`` rises, or in a cfg reset. For a read it holds the data while ``reg_ack`` is 1
    and until the next access is acknowledged. After a write its value has no meaning.
 3. The user lowers ``reg_req``.
-4. The block lowers ``reg_ack``. ``reg_ack`` stays 1 until ``reg_req`` is seen low.
+4. The block lowers ``reg_ack`` at the second rising edge of ``cfg_clk`` after ``reg_req`` falls.
+   Only a cfg reset lowers it sooner.
 
 The next request may be raised once ``reg_ack`` is 0. The block starts it at least four
 ``cfg_clk`` cycles after ``reg_ack`` fell. A request that falls before ``reg_ack`` rises is not
 acknowledged, and its access may or may not have been performed. Each rise of ``reg_ack``
 answers the request that is high at that time. With no reset active, ``reg_ack`` rises within 16
-``cfg_clk`` cycles after the latest of ``reg_req`` rising, the previous ``reg_ack`` falling and a
-previous ``reg_req`` falling before its acknowledge.
+``cfg_clk`` cycles after the latest of ``reg_req`` rising, the previous ``reg_ack`` falling, a
+previous ``reg_req`` falling before its acknowledge and edge 3 after the pin of the latest cfg or
+core reset rises.
 Any access can be repeated without harm, because reads have no side effects and writes store a
 value.
 
@@ -410,7 +414,13 @@ Resets
 ------
 
 Let edge 1 be the first rising edge of the domain's clock at which the reset synchronizer captures
-the pin's new level. If the pin changes close to an edge, edge 1 may be the next edge.
+the pin's new level. In RTL simulation the synchronizer samples the pin at the edge itself. In the
+layout, a pin change more than 941 ps before a rising edge of the clock at its pin is captured at
+that edge or earlier, and a change more than 500 ps after the edge is not captured at it. Between
+these limits that edge may or may not be edge 1. The 941 ps is the reset pins' delay bound in the
+functional constraints, and the 500 ps covers the clock's insertion delay (at most 391 ps in the
+integration notes, sections Clocks and Eight-bank clocks) with derate, skew and the flop's hold
+time.
 
 - When the pin falls, the domain's registers take their reset values at edge 3. Transfers at edges
   1, 2 and 3 can still happen at the domain's ports. A digest accepted then is discarded with the
@@ -436,8 +446,9 @@ the pin's new level. If the pin changes close to an edge, edge 1 may be the next
        levels, and closes all type buffers.
      - ``stage{s}_ready`` is 1. A register request left pending by the reset is performed at
        edge 3. Each type buffer is open again within 32 core cycles after the latest of edge 3 of
-       the core reset, edge 3 of a DMA reset that overlaps it, and the last word of a batch of that
-       type in progress. Records reaching the buffer before then are dropped as flushed.
+       the core reset, edge 3 of a DMA reset that overlaps it or its reopening, and the last word
+       of a batch of that type in progress. Records reaching the buffer before then are dropped as
+       flushed.
    * - dma
      - Abandons the batch in progress. Records whose last word was accepted are not sent again. A
        record that was partly sent is sent again in full, first in a later batch of its type.
@@ -486,7 +497,8 @@ reset values. A write performed after the reset stays.
 Type buffers under resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each type buffer behaves as follows, independently of the others.
+Each type buffer behaves as follows, independently of the others. Once open, a buffer stays open
+until the next core reset.
 
 .. list-table::
    :header-rows: 1
@@ -503,13 +515,14 @@ Each type buffer behaves as follows, independently of the others.
      - No record is lost and the buffer stays open. Records keep entering while room lasts, and
        room does not grow until the DMA side runs again.
    * - Open, batch of this type in progress (``dma_tx_ready`` high or low)
-     - The batch is finished, then the buffer reopens. Until then records of this type are
-       dropped as flushed, however long ``dma_tx_ready`` stays 0.
+     - The batch is finished, and so is a next batch of this type whose first word is presented
+       within three ``dma_clk`` cycles after the reset takes effect. Then the buffer reopens. Until
+       then records of this type are dropped as flushed, however long ``dma_tx_ready`` stays 0.
      - The batch is abandoned without ``dma_tx_last``. The partly sent record is sent again in full.
    * - Closed or reopening after a core reset
      - The reopening starts again. No record was admitted.
      - A batch of old records in progress is abandoned and its remaining records are not sent. The
-       buffer reopens after the DMA reset.
+       buffer is open again no later than 32 core cycles after edge 3 of the DMA reset.
 
 Requests that meet
 ------------------
