@@ -6,15 +6,18 @@ ASAP7 with an L-shaped outline, a 2:1 rectangle of 203.04 x 101.52 um with its n
 notched (60.91 x 40.50 um) around the pipeline's deparser. Stage links enter on the north edge,
 the DMA link leaves on the east edge below the notch, and everything else is on the west edge.
 Ports, protocols and registers are given in the Bocaccio-DGE interface document. Two revisions
-ship, the base and a trimmed one, with the same netlist and ports (see Revisions below). Release
-2.0 will ship the eight-bank revisions ``dge_8bank`` and ``dge_8bank_trim``, which have the same
-ports and pin order in outlines of their own. They are released in release 2.0 and described
+ship, the base and a trimmed one, with the same netlist and ports (see Revisions below). The
+eight-bank revisions ``dge_8bank`` and ``dge_8bank_trim`` have the same ports and pin order in
+outlines of their own. They are released in release 2.1 and described
 under Eight-bank revisions at the end of this note.
 
 Figures are marked with the run that measured them. Release 1.2 is commit b1f338a, built in run
 release-1.2 (one clean ``make signoff THREADS=7``). Both revisions are signed off there:
 ``dge`` and ``dge_trim`` each gave SIGNOFF PASS, the project's own checks passed on both, the
-views of both were built and passed their checks, and the pin comparison passed.
+views of both were built and passed their checks, and the pin comparison passed. Release 1.2
+was built before two RTL mends of release 2.1. Its token buckets take a rate or depth write into
+the cap a cycle late, and its register port can take a request held over a cfg reset twice and
+acknowledge it late, so the interface document's rules on both hold for release 2.1 only.
 
 Hand-off views
 --------------
@@ -490,10 +493,11 @@ clocks. Its outline is a 2:1 rectangle of 219.24 x 109.62 um with its north-east
 with the same notch. It starts from ``dge_8bank``'s scanned netlist, keeps every macro at its
 eight-bank place, and is proved equivalent to that netlist.
 
-Release 2.0 is commit f5d05e8, built in run release-2.0 (one clean ``make signoff-8bank
-THREADS=7 RECORD=--record``), and every figure below comes from that run. Both revisions gave
-SIGNOFF PASS, the project's own checks passed on both, their views were built and passed their
-checks, and the pin comparison passed. ``signoff run --release`` passed on ``dge_8bank`` and on ``dge_8bank_trim``.
+Release 2.1 is commit c57fd11, built in run release-2.1 (one clean ``make signoff THREADS=7
+RECORD=--record``), and every figure below comes from that run. Both revisions gave SIGNOFF PASS,
+the project's own checks passed on both, their views were built and passed their checks, and the
+pin comparison passed. ``signoff run --release`` passed on ``dge_8bank`` and on
+``dge_8bank_trim``.
 
 Eight-bank views
 ~~~~~~~~~~~~~~~~
@@ -502,7 +506,7 @@ Eight-bank views
 ``build/dge_8bank/views`` and ``build/dge_8bank_trim/views``, with the same files and checks as
 the four-bank revisions. Both passed their 27 checks.
 
-.. list-table:: Views of the eight-bank revisions, run release-2.0
+.. list-table:: Views of the eight-bank revisions, run release-2.1
    :header-rows: 1
    :widths: 28 42 15 15
 
@@ -512,12 +516,12 @@ the four-bank revisions. Both passed their 27 checks.
      - ``dge_8bank_trim``
    * - ``dge.odb``
      - Routed OpenROAD database
-     - 182.6 MB
-     - 184.0 MB
+     - 180.5 MB
+     - 180.1 MB
    * - ``dge.gds``
      - GDS of the block. The twelve ``fakeregfile_128x64`` cells are empty, as in the base.
-     - 93.8 MB
-     - 96.1 MB
+     - 92.6 MB
+     - 93.9 MB
    * - ``dge.lef``
      - Abstract with 1,227 signal pins, ``VDD`` and ``VSS`` as M9 straps, two obstruction
        rectangles a layer over the L
@@ -525,20 +529,20 @@ the four-bank revisions. Both passed their 27 checks.
      - 202 kB
    * - ``dge_ss.lib``, ``dge_tt.lib``, ``dge_ff.lib``
      - Timing models of the functional mode, one per corner
-     - 772 kB each
-     - 772 kB each
+     - 770 kB each
+     - 770 kB each
    * - ``dge.v``
      - Netlist without fillers, decaps and taps
-     - 8.0 MB
-     - 8.0 MB
+     - 7.9 MB
+     - 7.9 MB
    * - ``dge_ss.spef``, ``dge_tt.spef``, ``dge_ff.spef``
      - Parasitics of the routed layout, the same extraction in each
-     - 117.0 MB each
-     - 121.6 MB each
+     - 115.1 MB each
+     - 117.9 MB each
    * - ``dge_func.sdc``, ``dge_shift.sdc``
      - Constraints of each mode
-     - 591 kB and 597 kB
-     - 614 kB and 621 kB
+     - 596 kB and 2,266 kB
+     - 628 kB and 2,298 kB
    * - ``dge_pins.csv``
      - Pin order
      - 55 kB
@@ -548,9 +552,9 @@ Eight-bank pins
 ~~~~~~~~~~~~~~~
 
 The pins keep the base's edges, order, layers, pitches and placing rules. The order along each
-edge is the one given under Pins above. The figures are from the pin files of run release-2.0.
+edge is the one given under Pins above. The figures are from the pin files of run release-2.1.
 
-.. list-table:: Pins of the eight-bank revisions, run release-2.0
+.. list-table:: Pins of the eight-bank revisions, run release-2.1
    :header-rows: 1
    :widths: 14 12 12 62
 
@@ -583,7 +587,7 @@ Insertion delay is measured as for the four-bank revisions. The ideal-edge rows 
 sessions that wrote the timing models, and the ``BUFx2_ASAP7_75t_L`` rows are sign-off's mean
 clock arrival.
 
-.. list-table:: Insertion delay of the eight-bank revisions, run release-2.0
+.. list-table:: Insertion delay of the eight-bank revisions, run release-2.1
    :header-rows: 1
    :widths: 14 14 24 16 16 16
 
@@ -596,77 +600,77 @@ clock arrival.
    * - ``clk_core``
      - ``dge_8bank``
      - ideal edge
-     - 327.3 ps
-     - 256.8 ps
-     - 216.5 ps
+     - 304.4 ps
+     - 233.7 ps
+     - 193.5 ps
    * - ``clk_core``
      - ``dge_8bank``
      - ``BUFx2_ASAP7_75t_L``
-     - 391.2 ps
-     - 293.0 ps
-     - 239.6 ps
+     - 364.0 ps
+     - 268.1 ps
+     - 215.9 ps
    * - ``clk_core``
      - ``dge_8bank_trim``
      - ideal edge
-     - 321.2 ps
-     - 249.8 ps
-     - 209.1 ps
+     - 293.8 ps
+     - 223.3 ps
+     - 183.6 ps
    * - ``clk_core``
      - ``dge_8bank_trim``
      - ``BUFx2_ASAP7_75t_L``
-     - 383.0 ps
-     - 285.1 ps
-     - 231.7 ps
+     - 351.2 ps
+     - 257.0 ps
+     - 205.4 ps
    * - ``dma_clk``
      - ``dge_8bank``
      - ideal edge
-     - 230.5 ps
-     - 183.2 ps
-     - 156.9 ps
+     - 243.4 ps
+     - 188.3 ps
+     - 157.0 ps
    * - ``dma_clk``
      - ``dge_8bank``
      - ``BUFx2_ASAP7_75t_L``
-     - 259.0 ps
-     - 201.1 ps
+     - 280.3 ps
+     - 211.0 ps
+     - 171.4 ps
+   * - ``dma_clk``
+     - ``dge_8bank_trim``
+     - ideal edge
+     - 215.7 ps
      - 168.8 ps
-   * - ``dma_clk``
-     - ``dge_8bank_trim``
-     - ideal edge
-     - 230.7 ps
-     - 182.2 ps
-     - 154.9 ps
+     - 142.7 ps
    * - ``dma_clk``
      - ``dge_8bank_trim``
      - ``BUFx2_ASAP7_75t_L``
-     - 262.8 ps
-     - 202.3 ps
-     - 168.5 ps
+     - 245.4 ps
+     - 187.5 ps
+     - 155.3 ps
    * - ``cfg_clk``
      - ``dge_8bank``
      - ideal edge
-     - 131.3 ps
-     - 98.6 ps
-     - 80.4 ps
+     - 101.4 ps
+     - 75.6 ps
+     - 61.1 ps
    * - ``cfg_clk``
      - ``dge_8bank``
      - ``BUFx2_ASAP7_75t_L``
-     - 159.4 ps
-     - 117.4 ps
-     - 93.9 ps
+     - 129.2 ps
+     - 94.0 ps
+     - 74.2 ps
    * - ``cfg_clk``
      - ``dge_8bank_trim``
      - ideal edge
-     - 131.2 ps
-     - 98.4 ps
-     - 80.2 ps
+     - 103.0 ps
+     - 76.4 ps
+     - 61.5 ps
    * - ``cfg_clk``
      - ``dge_8bank_trim``
      - ``BUFx2_ASAP7_75t_L``
-     - 157.1 ps
-     - 115.7 ps
-     - 92.5 ps
+     - 128.3 ps
+     - 93.4 ps
+     - 73.8 ps
 
-.. list-table:: Largest distance of a port register's clock from the mean, sign-off, run release-2.0
+.. list-table:: Largest distance of a port register's clock from the mean, sign-off, run release-2.1
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -676,26 +680,26 @@ clock arrival.
      - ``dge_8bank_trim``, SS
      - ``dge_8bank_trim``, FF
    * - ``clk_core``
-     - 13.2 ps
-     - 18.5 ps
-     - 17.1 ps
-     - 13.6 ps
+     - 22.0 ps
+     - 14.6 ps
+     - 17.2 ps
+     - 12.1 ps
    * - ``dma_clk``
-     - 11.6 ps
-     - 8.3 ps
-     - 7.7 ps
-     - 6.0 ps
+     - 13.5 ps
+     - 12.9 ps
+     - 8.2 ps
+     - 7.1 ps
    * - ``cfg_clk``
-     - 8.7 ps
-     - 6.1 ps
-     - 9.1 ps
-     - 6.2 ps
+     - 3.3 ps
+     - 0.9 ps
+     - 10.6 ps
+     - 7.5 ps
 
 The limits are the four-bank revisions' (47.1 ps on ``clk_core``, 62.5 ps on ``dma_clk`` and
 250 ps on ``cfg_clk``), and the project's own check holds ``clk_core`` and ``dma_clk`` to 30 ps.
-In ``dge_8bank`` it found the ``dma_clk`` port registers from 12.4 ps before to 7.9 ps after
-their mean at SS. In ``dge_8bank_trim`` they lie from 5.4 ps before to 8.8 ps after it. The clock slew at TT is 59.4 ps in ``dge_8bank`` and 42.6 ps in
-``dge_8bank_trim``, against a limit of 60 ps.
+In ``dge_8bank`` it found the ``dma_clk`` port registers from 11.0 ps before to 14.5 ps after
+their mean at SS. In ``dge_8bank_trim`` they lie from 8.2 ps before to 8.4 ps after it. The clock
+slew at TT is 51.9 ps in ``dge_8bank`` and 57.3 ps in ``dge_8bank_trim``, against a limit of 60 ps.
 
 Eight-bank power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +707,7 @@ Eight-bank power and IR drop
 Both revisions have the same kind of supply pins as the base, ten M9 straps a net, 1.6 um wide at
 a pitch of 21.6 um.
 
-.. list-table:: Power and IR drop, run release-2.0 (workload at TT, 0.7 V)
+.. list-table:: Power and IR drop, run release-2.1 (workload at TT, 0.7 V)
    :header-rows: 1
    :widths: 40 22 22 16
 
@@ -712,20 +716,20 @@ a pitch of 21.6 um.
      - ``dge_8bank_trim``
      - Note
    * - Power of the block
-     - 48.54 mW
-     - 47.90 mW
+     - 47.21 mW
+     - 46.89 mW
      - estimate
    * - of which the twelve macros
      - 29.41 mW
      - 29.41 mW
      - estimate
    * - Static IR drop, VDD, fed at the M9 straps
-     - 0.91% (6.39 mV)
-     - 0.86% (6.01 mV)
+     - 1.00% (6.98 mV)
+     - 0.95% (6.66 mV)
      - estimate
    * - Static IR drop, VSS
-     - 0.96% (6.72 mV)
-     - 1.06% (7.41 mV)
+     - 1.01% (7.10 mV)
+     - 0.98% (6.85 mV)
      - estimate
 
 As in the four-bank revisions, the twelve macros have only a typical view, so the macros' power,

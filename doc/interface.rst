@@ -418,7 +418,7 @@ the pin's new level. In RTL simulation the synchronizer samples the pin at the e
 layout, a pin change more than 941 ps before a rising edge of the clock at its pin is captured at
 that edge or earlier, and a change more than 500 ps after the edge is not captured at it. Between
 these limits that edge may or may not be edge 1. The 941 ps is the reset pins' delay bound in the
-functional constraints, and the 500 ps covers the clock's insertion delay (at most 391 ps in the
+functional constraints, and the 500 ps covers the clock's insertion delay (at most 369 ps in the
 integration notes, sections Clocks and Eight-bank clocks) with derate, skew and the flop's hold
 time.
 

@@ -30,17 +30,18 @@ of them.
      - 8, 12
      - 219.24 x 109.62 um
      - its own synthesis (``design_8bank.json``)
-     - released in release 2.0, signed off in run release-2.0
+     - released in release 2.1, signed off in run release-2.1
    * - ``dge_8bank_trim``
      - 8, 12
      - 192.402 x 109.62 um
      - the scanned netlist of ``dge_8bank``, frozen
-     - released in release 2.0, signed off in run release-2.0
+     - released in release 2.1, signed off in run release-2.1
 
 The planned design is the twelve-macro level. Trial synthesis showed that four banks come nearest
 the planned 48,000 instances (run record trial-synthesis), so the released pair has four banks
-(512 entries) and eight macros. Release 2.0 (commit f5d05e8, run release-2.0) releases
-``dge_8bank`` and ``dge_8bank_trim`` (run record release-2.0).
+(512 entries) and eight macros. Release 2.1 (commit c57fd11, run release-2.1) releases
+``dge_8bank`` and ``dge_8bank_trim`` (run record release-2.1). The four-bank pair was built
+before the RTL mends and constraints of release 2.1 and has not been built again.
 
 Timing below is sign-off's, on its own extraction of the routed layout. Figures that touch the
 macros rest on their typical-only view and are estimates.
@@ -334,7 +335,11 @@ stage, which the placer had put 131 um west of the other ``dma_clk`` registers. 
 places it beside its second stage before the tree is built, and its ``dma_clk`` port registers
 lie within 12.4 ps of their mean. That run signed the level off with 29 checks (+5.5 ps setup at
 SS, +2.7 ps hold at FF, clock slew 59.4 ps at TT against 60 ps), passed every own check and the
-views, and counted 61,842 instances (run record release-2.0).
+views, and counted 61,842 instances (run record release-2.0). Run release-2.1 built it again
+with the mended RTL, the macro's corner factors, ``scan_en`` timed in shift mode, the tree of
+commit 94e3c26 and the recover stage. It signed off with 29 checks (+15.9 ps setup at SS, +6.4 ps
+hold at FF, clock slew 51.9 ps at TT), passed every own check and the views, and counted 60,741
+instances (run record release-2.1).
 
 Trimmed eight-bank revision
 ---------------------------
@@ -348,6 +353,9 @@ It starts from ``build/dge_8bank/global/dge_scan.v``, frozen, and is built with
 30 checks, the frozen and equivalence checks included (+12.9 ps setup at SS, +5.5 ps hold at FF,
 65.2% utilization of the trimmed free area, 61,619 instances), passed every own check and the
 views, and its pins differ from ``dge_8bank``'s only on the east edge (run record release-2.0).
+In run release-2.1 it signed off with 30 checks (+17.0 ps setup at SS, +7.1 ps hold at FF, clock
+slew 57.3 ps at TT, 63.7% utilization, 60,287 instances), and every own check, the views and the
+pin comparison passed (run record release-2.1).
 
 Building a level
 ----------------
@@ -371,8 +379,7 @@ thread counts, so the thread count is part of the result.
      - the planned design in one run: builds ``dge_8bank`` up to global placement, then
        ``dge_8bank`` and ``dge_8bank_trim`` side by side up to the GDS, runs ``signoff run``,
        the own checks and ``make views`` on each, then ``scripts/pin_compare.py`` and the
-       trimmed floorplan's row fault. It took 5 h 19 min at 7 threads in run release-2.0 (then
-       named ``make signoff-8bank``). ``RECORD=--record`` writes the figures to
+       trimmed floorplan's row fault. It took 2 h 55 min at 7 threads in run release-2.1. ``RECORD=--record`` writes the figures to
        ``runs/signoff.csv``.
    * - ``make signoff-4bank THREADS=7``
      - the four-bank pair, ``dge`` and ``dge_trim``, the same way in a run of its own, which

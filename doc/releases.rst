@@ -2,9 +2,37 @@ Bocaccio-DGE releases
 =====================
 
 Releases up to 1.2 hold the four-bank pair, the base revision ``dge`` and the trimmed revision
-``dge_trim``, each built by one clean ``make signoff`` of its commit. Release 2.0 holds the
-planned twelve-macro design, ``dge_8bank`` and its trimmed revision ``dge_8bank_trim``, built by
-one clean ``make signoff-8bank``. A release's figures come from its run. The levels and their figures are given in the Bocaccio-DGE levels document.
+``dge_trim``, each built by one clean ``make signoff`` of its commit. Releases 2.0 and 2.1 hold
+the planned twelve-macro design, ``dge_8bank`` and its trimmed revision ``dge_8bank_trim``, each
+built by one clean ``make signoff`` of its commit (``make signoff-8bank`` for release 2.0). A release's figures come from its run. The levels and their figures are given in the Bocaccio-DGE levels document.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit c57fd11, built in run release-2.1 (run record release-2.1) by one clean
+``make signoff THREADS=7 RECORD=--record``. Both ``dge_8bank`` and ``dge_8bank_trim`` gave SIGNOFF
+PASS, every own check, the views and the pin comparison passed, and ``signoff/pending`` was empty
+for the run. ``signoff run --release`` passed on ``dge_8bank`` and on
+``dge_8bank_trim``. Changes against release 2.0 (commit f5d05e8):
+
+- The token buckets register rate and depth beside their cap thresholds, so a rate or depth
+  takes effect in the cycle after its write, in the refill and the cap alike. Test ``burst``
+  checks a raised depth and rate at a full bucket.
+- The register port starts and acknowledges an access only while ``reg_req`` is high at the pin
+  and in its register, and closes a request that falls before its acknowledge with none. Test
+  ``register_reset`` checks a cfg reset over a request held after its acknowledge.
+- The macro's delays and its setup and hold checks are scaled by the kit's own corner ratios
+  (specification, Macro timing), where release 2.0 used 10% either way. The loop's long arm has
+  +15.9 ps at SS in ``dge_8bank`` under this model (release 2.0: +81.2 ps under its own).
+- ``scan_en`` is timed in shift mode with the tester's 4 ns against each domain's clock, and the
+  hand-off shift constraints carry it.
+- The clock tree of commit 94e3c26 (no dummy loads, ``BUFx12f`` root, leaf outliers moved, gate
+  balancing first) and the recover stage's threshold-voltage swaps.
+- ``dge_8bank``: setup +15.9 ps at SS (2.0: +5.5 ps), hold +6.4 ps at FF (+2.7 ps), clock slew
+  51.9 ps at TT (59.4 ps), 47.21 mW (48.54 mW), 60,741 instances (61,842).
+- ``dge_8bank_trim``: setup +17.0 ps (+12.9 ps), hold +7.1 ps (+5.5 ps), clock slew 57.3 ps
+  (42.6 ps), 46.89 mW (47.90 mW), 60,287 instances (61,619).
+- The interface document gives figures for six rules that could not be checked as written.
 
 Release 2.0
 -----------

@@ -904,11 +904,11 @@ to the site (0.054 um) and its y to half a row (0.27 um).
 The die area goal of the level is its bounding box, 24,034 um2 rounded up. On the floorplan
 database the floorplan check reads 50.8% of the free area, with tie cells and taps.
 
-The level's synthesis report counts 50,144 cells, the 12 macros included. The 50,132 standard
-cells, which are sign-off's cell figure, hold 12,622 flops, 127 clock gates, 2 tie cells and 4,184
-buffers. Global placement removes 4,174 of these buffers and buffers the nets again, and the
-floorplan puts a tie cell on every tied pin, so 45,956 synthesized cells reach the layout.
-Sign-off's size check counts the netlist without buffers and tie cells, 45,946 cells.
+The level's synthesis report counts 50,374 cells in run release-2.1, the 12 macros included.
+The 50,362 standard cells, which are sign-off's cell figure, hold 12,758 flops, 127 clock gates,
+2 tie cells and 4,128 buffers. Global placement removes 4,118 of these buffers and buffers the
+nets again, and the floorplan puts a tie cell on every tied pin, so 46,242 synthesized cells reach
+the layout. Sign-off's size check counts the netlist without buffers and tie cells, 46,232 cells.
 
 The flow adds everything else. The table below gives each class a budget that the final database
 of a run must stay within, fillers and decaps aside. Each count comes from the stage databases of
@@ -932,10 +932,11 @@ floorplan carry no margin, and the others are rounded up to ten.
      - Trimmed eight-bank revision
      - Derived from
    * - Synthesized cells kept
-     - 45,960
-     - 45,960
-     - 45,956 in run 8bank-full. The release-1.2 revisions kept 41,279 and 41,277 cells of one
-       netlist.
+     - 46,250
+     - 46,250
+     - 46,242 in run release-2.1, whose netlist holds the token bucket and register port of
+       release 2.1 (45,956 in run 8bank-full). The release-1.2 revisions kept 41,279 and 41,277
+       cells of one netlist.
    * - Macros
      - 12
      - 12
@@ -983,8 +984,8 @@ floorplan carry no margin, and the others are rounded up to ten.
      - 810
      - 809, release-1.2 756 and 705 (0.933, 6.7%)
    * - Total
-     - 63,911
-     - 63,931
+     - 64,201
+     - 64,221
      - 63,755 in run 8bank-full, 61,892 in run 8bank-tree, release-1.2 55,097 and 54,276
 
 - The balancing class is budgeted from run 8bank-tree, the first with the eight-bank tree
@@ -999,6 +1000,11 @@ floorplan carry no margin, and the others are rounded up to ten.
   inside it, by ``scripts/instance_count.tcl``, whose classes are not the table's, so its count
   by the table's classes was not taken. In release-1.2 the classes moved both ways and the total
   by 1.5%.
+- Run release-2.1 counted 60,741 and 60,287 instances with ``runs/release-2.0/budget_count.tcl``.
+  Every class of ``dge_8bank`` is within its budget. The trimmed revision's repair buffers
+  (4,261) exceed theirs by 81, and its other classes are within theirs. The runs behind the
+  budget timed the macro with 10% either way. Whether the macro's SS factor caused the excess was
+  not traced.
 
 Pins keep the base's edges, order, layers, pitches and placing rules. The figures below are
 measured on the floorplan database of run 8bank-global.

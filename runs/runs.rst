@@ -384,3 +384,23 @@ the flow routes. own-check-faults.rst records the project's own checks on damage
      - 0 (kit deck and router)
      - 60,251 instances; 46.99 mW, of it 17.58 mW in the logic
      - clock-power.rst
+   * - release-2.1 (first start)
+     - make signoff of commit 8afa76c, stopped after global placement when ``signoff run
+       --early`` on its scanned netlist stopped on the macro derates' corner names
+     - ``--early``: sdc, constrained and exceptions did not run
+     - none
+     - not timed
+     - none
+     - none
+     - none
+     - release-2.1.rst
+   * - release-2.1
+     - make signoff of commit c57fd11 at 7 threads, clean clone, then ``signoff run --release`` on
+       both levels
+     - ``dge_8bank`` +15.9 ps, ``dge_8bank_trim`` +17.0 ps (sign-off, SIGNOFF PASS for both)
+     - 0
+     - +6.4 ps and +7.1 ps
+     - 0
+     - 0 (kit deck and router)
+     - 60,741 and 60,287 instances, 57.6% and 63.7%; 47.21 and 46.89 mW
+     - release-2.1.rst

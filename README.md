@@ -8,63 +8,66 @@ time window), polices each type and the aggregate to the DMA link's 51.2 Gb/s, a
 surviving records to the host DMA engine over a 64-bit link.
 
 The planned design is `dge_8bank`, with eight filter banks (1,024 entries) and four type buffers,
-twelve `fakeregfile_128x64` macros in all. Release 2.0 holds it in two outlines: the base
+twelve `fakeregfile_128x64` macros in all. Release 2.1 holds it in two outlines: the base
 `dge_8bank` and the trimmed `dge_8bank_trim`, whose outline leaves a strip along the east edge
 to the DMA engine. Release 1.2 holds the earlier four-bank pair, `dge` and `dge_trim`, which
 trial synthesis chose because it came nearest the planned instance count (run record
 trial-synthesis).
 
-<img src="runs/release-2.0/layout.png" width="480" alt="Routed layout of dge_8bank">
+<img src="runs/release-2.1/layout.png" width="480" alt="Routed layout of dge_8bank">
 
-`dge_8bank` routed in run release-2.0 (219.24 x 109.62 um), its twelve macros along the south edge.
+`dge_8bank` routed in run release-2.1 (219.24 x 109.62 um), its twelve macros along the south edge.
 
-| target | specification | `dge_8bank`, run release-2.0 | `dge_8bank_trim`, run release-2.0 | `dge`, run release-1.2 | `dge_trim`, run release-1.2 |
+| target | specification | `dge_8bank`, run release-2.1 | `dge_8bank_trim`, run release-2.1 | `dge`, run release-1.2 | `dge_trim`, run release-1.2 |
 |---|---|---|---|---|---|
-| clk_core setup at SS, func (shift) | 941 ps (10 ns) | +5.5 ps (+19.3 ps) | +12.9 ps (+26.4 ps) | +4.7 ps (+22.2 ps) | +2.8 ps (+48.4 ps) |
-| hold at FF | 0 | +2.7 ps | +5.5 ps | +5.0 ps | +0.9 ps |
-| clock slew at TT | 60 ps | 59.4 ps | 42.6 ps | 40.7 ps | 54.3 ps |
-| clk_core port register skew at SS | 47.1 ps, own check 30 ps | 13.2 ps | 17.1 ps | 17.0 ps | 18.1 ps |
+| clk_core setup at SS, func (shift) | 941 ps (10 ns) | +15.9 ps (+26.0 ps) | +17.0 ps (+18.2 ps) | +4.7 ps (+22.2 ps) | +2.8 ps (+48.4 ps) |
+| hold at FF | 0 | +6.4 ps | +7.1 ps | +5.0 ps | +0.9 ps |
+| filter loop's long arm at SS (estimate) | one cycle | +15.9 ps | +21.1 ps | not timed under the macro's corner factors | not timed under them |
+| clock slew at TT | 60 ps | 51.9 ps | 57.3 ps | 40.7 ps | 54.3 ps |
+| clk_core port register skew at SS | 47.1 ps, own check 30 ps | 22.0 ps | 17.2 ps | 17.0 ps | 18.1 ps |
 | throughput | 1,000 digests per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | die bounding box | the outline's goal | 24,033.1 of 24,034 um2 | 21,091.1 of 21,092 um2 | 20,612.6 of 20,613 um2 | 17,981.2 of 17,982 um2 |
-| utilization after routing | own check at most 60% (trimmed 66.7%) of the free core | 59.0% | 65.2% | 59.1% | 64.5% |
-| instances | budget 63,911 and 63,931 (four-bank: about 48,000) | 61,842 | 61,619 | 55,097 | 54,276 |
-| static IR drop, worst rail | 3% | 0.96% | 1.06% | 0.96% | 1.12% |
-| power, workload at TT (estimate) | not specified | 48.54 mW | 47.90 mW | 39.14 mW | 38.35 mW |
-| of it the logic and the macros | not specified | 19.13 and 29.41 mW | 18.49 and 29.41 mW | 18.21 and 20.93 mW | not recorded |
-| SLVT share of standard cells (own check) | at most 25% | 2.8% | 2.7% | 3.0% | 2.5% |
-| dma_clk and cfg_clk setup at SS | 1,250 ps and 5,000 ps | +36.5 ps and +2,103.9 ps | +41.5 ps and +2,098.8 ps | not recorded | not recorded |
+| utilization after routing | own check at most 60% (trimmed 66.7%) of the free core | 57.6% | 63.7% | 59.1% | 64.5% |
+| instances | budget by class, 64,201 and 64,221 in all (four-bank: about 48,000) | 60,741 | 60,287, repair buffers over their class | 55,097 | 54,276 |
+| static IR drop, worst rail | 3% | 1.01% | 0.98% | 0.96% | 1.12% |
+| power, workload at TT (estimate) | not specified | 47.21 mW | 46.89 mW | 39.14 mW | 38.35 mW |
+| of it the logic and the macros | not specified | 17.80 and 29.41 mW | 17.48 and 29.41 mW | 18.21 and 20.93 mW | not recorded |
+| SLVT share of standard cells (own check) | at most 25% | 1.6% | 1.4% | 3.0% | 2.5% |
+| dma_clk and cfg_clk setup at SS | 1,250 ps and 5,000 ps | +20.1 ps and +1,826.9 ps | +19.4 ps and +1,892.4 ps | not recorded | not recorded |
 | DRC, LVS, router | clean | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
 | sign-off | SIGNOFF PASS, then `--release` | PASS, 29 checks; `--release` passed | PASS, 30 checks; `--release` passed | PASS, 29 checks; passed | PASS, 30 checks; passed |
 | own checks | pass | pass | pass | pass | pass |
 
-Timing is sign-off's, on its own extraction of the routed layout. The logic and macro split,
-the SLVT share and the `dma_clk` and `cfg_clk` setup of the eight-bank pair come from run
-baseline-2.0, a rebuild of the release 2.0 flow whose every sign-off figure equals run
-release-2.0's (run record clock-power): the split from `scripts/power_split.py`, the share from
-`check_floorplan`, the two clocks' setup from the flow's report on the final database, which
-equals sign-off's timing. Figures that rest on the
-macros' typical-only view, power and IR among them, are estimates. Each level's detail is in
+Timing is sign-off's, on its own extraction of the routed layout. The macros have a typical view
+only. Since release 2.1 their delays and checks are scaled by the kit's own corner ratios
+(specification, Macro timing: clock to read data 330 ps at SS), where release 1.2 timed them
+with 10% either way, so the four-bank figures rest on the weaker model. The filter loop's long
+arm (from the banks' read data to the hit register) comes from `make loop-report` on the final
+databases. The logic and macro split is sign-off's power less its macro power, the SLVT share
+comes from `check_floorplan`, and the `dma_clk` and `cfg_clk` setup from the flow's report on the
+final database. Figures that rest on the macros' typical-only view, power, IR and every path
+through a macro among them, are estimates. Each level's detail is in
 [doc/levels.rst](doc/levels.rst).
 
 ## Status
 
-Release 2.0 is commit f5d05e8, built in run release-2.0 by one clean `make signoff-8bank
-THREADS=7 RECORD=--record` (run record release-2.0). Both gave SIGNOFF PASS at every corner and mode, and every
-own check, the views, the pin comparison and the trimmed row fault passed. `signoff run --release` passed on
-`dge_8bank` and on `dge_8bank_trim`. `signoff/pending` is empty. The release notes are in
+Release 2.1 is commit c57fd11, built in run release-2.1 by one clean `make signoff THREADS=7
+RECORD=--record` (run record release-2.1). Both eight-bank revisions gave SIGNOFF PASS at every
+corner and mode, and every own check, the views, the pin comparison and the trimmed row fault
+passed. `signoff run --release` passed on `dge_8bank` (30 checks) and on `dge_8bank_trim` (31 checks). `signoff/pending` was empty for the run, and since then holds one plan row, the trimmed revision's
+repair buffers over their class budget (Open items). The release notes are in
 [doc/releases.rst](doc/releases.rst).
 
-Release 1.2 (commit b1f338a, run release-1.2) keeps the four-bank pair. Since commit 94e3c26 the
-tree, cts and finish stage scripts read the level's settings themselves and the flow has a
-recover stage, so `make release-stamps` no longer shows the four-bank stamps equal. The
-four-bank pair's tree and balancing settings are unchanged, but the recover stage applies to
-it too, so it must sign off again in a clean run of `make signoff-4bank` before its next
-release. That run has not been made.
+Release 2.1 mends two RTL defects of release 2.0 (a token bucket's cap a cycle late after a rate
+or depth write, and a register write lost when a request held over a cfg reset was acknowledged
+late), scales the macro's timing by the kit's corner ratios, and times `scan_en` in shift mode.
+It is also the first release of the eight-bank clock tree and recover stage of commit 94e3c26.
 
-Work towards release 2.1 (power recovery at the same sign-off) is under way: the clock tree of
-both eight-bank levels and the recover stage changed in commit 94e3c26, and one trial build of
-`dge_8bank` with the new tree is recorded in run record clock-power. No release run of the new
-flow has been made, so the released state is still release 2.0.
+Release 1.2 (commit b1f338a, run release-1.2) keeps the four-bank pair, which is built from the
+same RTL and constraints and has not been built again. Release 1.2 therefore carries both RTL
+defects, times the macro with 10% either way and leaves `scan_en` untimed. The four-bank pair
+must sign off again in a clean run of `make signoff-4bank` before its next release. That run has
+not been made.
 
 ## Tools
 
@@ -77,8 +80,7 @@ model` also needs the Debian package `rumur`.
 Only SIGNOFF PASS counts as signed off. The own checks are `check_floorplan`, `clock_report`,
 `xcheck`, `scan-shift`, the views check and the pin comparison. Where sign-off passes but an own
 check or the plan is missed, the miss stands in `signoff/pending` under the project's own keys
-(`own-LEVEL` and `plan-LEVEL`), which no configuration of signoff judges. The file was empty for
-release 2.0.
+(`own-LEVEL` and `plan-LEVEL`), which no configuration of signoff judges.
 
 ## Use
 
@@ -92,11 +94,11 @@ It runs three jobs side by side with 4 threads each. One runs `signoff run signo
 --only lock,design,bench,coverage,mutants` (flush counter bench cut to 64 drops), the four-state
 reset check and the hash bench. The others take the base and `dge_8bank` (after its lock, design and
 bench checks) through global placement with the floorplan check and `signoff run --early`. It
-passed in 662 s on a clean clone of commit 17d1739.
+passed in 678 s on a clean clone of commit c57fd11.
 
 | target | what it does |
 |---|---|
-| `make signoff THREADS=7` | the planned design: `dge_8bank` and `dge_8bank_trim` side by side to the GDS with sign-off, own checks and views, then their pin comparison and the trimmed row fault, as one run (5 h 19 min in run release-2.0, as `make signoff-8bank`), with `RECORD=--record` filling `runs/signoff.csv` |
+| `make signoff THREADS=7` | the planned design: `dge_8bank` and `dge_8bank_trim` side by side to the GDS with sign-off, own checks and views, then their pin comparison and the trimmed row fault, as one run (2 h 55 min in run release-2.1), with `RECORD=--record` filling `runs/signoff.csv` |
 | `make signoff-4bank THREADS=7` | the same for the four-bank pair, `dge` and `dge_trim`, as one run of its own, never beside the eight-bank run (4 h 27 min in run release-1.2, as `make signoff`) |
 | `make synth` to `finish` | one stage (`floorplan`, `global`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `recover`) |
 | `make level-signoff` | sign-off and own checks of one revision |
@@ -119,19 +121,33 @@ views in the [integration notes](doc/integration.rst).
 - Signoff's mutants never reach a unit bench, so the CRC-40 constant-slot mutant survives (29 of
   30). The hash bench and its fault entry cover it.
 - `dge_trim` has thin margins: +2.8 ps setup at SS and +0.9 ps hold at FF.
-- `dge_8bank` release 2.0: its clock slew at TT is 59.4 ps against the limit of 60 ps. The cause
-  is a bank 0 register that the tree builder hung on an H2 gate leaf 98 um away (run record
-  clock-power). The tree of commit 94e3c26 gave 48.4 ps in the trial build clock-power-a, which
-  is not a release.
+- `dge_8bank_trim` release 2.1: its clock slew at TT is 57.3 ps against the limit of 60 ps, at
+  a bank 1 register (`filter.banks[1].slice.signature_f1[33]_reg`). The cause was not traced.
+  `dge_8bank` has 51.9 ps.
 - `dge_8bank`: inside the branches that one clock gate drives across the row (F1, F2, H2, the
   second packer stage) the registers lie 44 to 62 ps apart after the tree, because the builder
   splits such a tree once and drives the far leaves over 50 to 95 um of unbuffered wire. Gate
   clones gave each part a tree of its own and more power (trials t3, c2 and c3), so the
   balancing still evens these branches out.
-- Power towards release 2.1: the logic's workload power fell from 19.13 mW (release 2.0) to
-  17.96 mW with the new tree and to 17.58 mW with the recover stage as well, on `dge_8bank`
-  only, against a target of 17.2 mW. The trimmed revision has not been built with the new flow.
+- Power: the logic's workload power fell from 19.13 and 18.49 mW (release 2.0) to 17.80 and
+  17.48 mW (release 2.1), with the new tree, the recover stage and the new constraints together.
+  A goal of 17.2 mW for the logic of `dge_8bank` was not reached. Spacing rules on the clock nets
+  and smaller leaf buffers were not tried.
 - Non-default rules on the clock trunks (`-apply_ndr half`) passed the tree, cts and global
   route stages with no `ODB-0445`, but the routed result was not judged, so the tree is still
   built with `-apply_ndr none`.
-- The four-bank pair has not signed off with the flow of commit 94e3c26 (`make signoff-4bank`).
+- The four-bank pair (release 1.2) carries the token bucket and register port defects mended in
+  release 2.1, times the macro with 10% either way and leaves `scan_en` untimed. It has not signed
+  off with the flow of commit 94e3c26 or the constraints of release 2.1 (`make signoff-4bank`).
+- `dge_8bank_trim` release 2.1: its repair buffers (4,261) exceed their class budget of 4,180 in
+  the specification's instance budget, though the total (60,287) is within its budget. The class
+  budget was derived from runs timed with the macro's earlier 10%. `dge_8bank` has 4,306 of 4,310.
+- `dma_clk` setup at SS fell from +36.5 and +41.5 ps (release 2.0) to +20.1 and +19.4 ps. The
+  cause was not traced.
+- In shift mode `scan_en` is timed against all three clocks at the shift period, which assumes
+  that the tester drives the three clocks from one time base (integration notes, Port budgets).
+- The flow times all corners in one session, so its hold repair takes the macro's FF hold factor
+  (1.10) at SS too. Hold at SS with the SS factor (1.514) is judged by sign-off alone, where it
+  passed with +16.7 and +22.6 ps.
+- The Murphi model's user never lowers `reg_req` before `reg_ack`, so the register port's closing
+  of such a request is covered by test `register_reset` only.
