@@ -164,9 +164,10 @@ The chip braids the four stage buses once, at chip level, to meet this interleav
 Clocks
 ------
 
-The three clocks are asynchronous to each other, and the block needs no phase relation between
-them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks run at 100 MHz, and
-``scan_en`` is 1 while the chains shift and may change with the budget below.
+The three clocks are asynchronous to each other, and in functional mode the block needs no phase
+relation between them. In functional mode ``scan_en`` must be 0. In scan shift all three clocks
+run at 100 MHz from one time base (Port budgets), and ``scan_en`` is 1 while the chains shift and
+may change with the budget below.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,9 @@ driven by ``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF.
 In functional mode the scan ports and the three reset pins have no budget against a clock. They
 are bounded to 941 ps from or to the pin, without a hold check, in ``dge_func.sdc``, and
 ``scan_en`` is held at 0. In shift mode ``scan_en`` is timed against each domain's clock, and
-each register against its own domain's copy.
+every register against each copy at the 10 ns shift period, so the tester must drive the three
+shift clocks from one time base. Hold is cut between ``clk_core`` and each of the other two
+clocks, in both directions, as for the crossings.
 
 Resets
 ------

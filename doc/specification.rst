@@ -533,9 +533,11 @@ placement. ``SDFH`` has only ``QN``, so chains invert between cells.
 - In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` are excepted from timing
   with a written reason.
 - In ``shift``, ``scan_en`` is timed as an input with the tester's 4 ns against each domain's
-  clock, since it reaches the scan flops and clock gates of all three. Each register is timed
-  against its own domain's copy, and the copies that reach another domain are cut. Its buffer
-  tree must reach every ``SE`` pin within the 10 ns shift period.
+  clock, since it reaches the scan flops and clock gates of all three. Each copy times every
+  register at the 10 ns shift period, which assumes that the tester drives the three clocks from
+  one time base. Hold is cut between ``clk_core`` and each of the other two clocks, in both
+  directions, as for the crossings. Its buffer tree must reach every ``SE`` pin within the shift
+  period.
 - The macros are not on the chains.
 
 Sizes and margins
